@@ -1,0 +1,225 @@
+Thielsen-GEMM implementation plan
+=================================
+
+Thielsen-GEMM is an output-stationary INT8 matrix-multiply array with a
+layer-norm epilogue, built for ASAP7 at 1.125 GHz. Sixteen identical tiles
+of 4 x 8 elements form an array of 16 rows by 32 columns. Activations enter
+on the west edge and move east, weights enter on the north edge and move
+south, and every element accumulates one value of a 16 x 32 result block
+over a pass of K products. At the end of a pass each accumulator is copied
+into a drain register, and the drain registers shift the results south out
+of the array while the next pass runs. The top level requantizes the
+drained values to INT16, gathers per-row statistics, holds each row block in
+one of two SRAM buffers and normalizes it into INT8 results, two per cycle.
+The ports, registers and number formats are given in the interface
+specification.
+
+Levels and units
+----------------
+
+Two levels are hardened. The tile is hardened once and placed 16 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Contents
+   * - gemm_tile
+     - gemm_tile
+     - 16 times
+     - 4 x 8 gemm_element, clock gates, boundary registers, 4 scan chains
+   * - gemm_top
+     - gemm_top
+     - once
+     - 16 tiles as hardened blocks, the top units, 9 SRAMs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - gemm_element
+     - tile
+     - operand registers, Booth multiply stage, saturating accumulator, drain register
+   * - gemm_tile
+     - tile
+     - 4 x 8 elements, registered step, drain shift and reset, clock gates
+   * - gemm_input_fifo
+     - top
+     - four-entry queues for activations and weights
+   * - gemm_sequencer
+     - top
+     - step, row tags, pass and block counters, drain schedule
+   * - gemm_drain_select
+     - top
+     - column-pair select at the array's south edge, shift, rounding, INT16 saturation
+   * - gemm_statistics
+     - top
+     - per-row sum and sum of squares, mean, variance, reciprocal square root
+   * - gemm_buffer
+     - top
+     - ping-pong buffers over eight 256x128 SRAMs, cycle-by-cycle arbitration
+   * - gemm_normalize
+     - top
+     - normalization, rounding, INT8 saturation, result queue, gamma and beta SRAM
+   * - gemm_registers
+     - top
+     - control, status, configuration and counters in the compute domain
+   * - gemm_register_port
+     - top
+     - four-phase request and acknowledge port, handshake into the compute domain
+   * - wrappers
+     - both
+     - gemm_sram_256x128, gemm_sram_64x256, gemm_clock_gate, gemm_synchronizer,
+       gemm_reset_synchronizer
+
+The array size follows from ROWS_PER_TILE in gemm_pkg, which is 4 in this
+build (R = 16 array rows). It is a package constant and not a parameter,
+because a hardened block is instantiated without overrides.
+
+Array
+-----
+
+An element has four register stages, all but the last enabled by the
+array's step:
+
+1. Operand registers hold the activation with its tags (valid, first, last)
+   from the west and the weight from the north.
+2. The multiply stage registers the radix-4 Booth partial products reduced to
+   a carry-save pair, with the tags.
+3. The accumulator takes the product on a valid first tag and the saturated
+   sum otherwise. Its one-cycle loop holds a 3:2 compression, a 32-bit
+   carry-propagate add, the saturation select and the clear.
+4. The drain register copies the accumulator in the step after the last
+   product of a pass, and otherwise shifts from the north when its column
+   pair drains.
+
+The whole array advances together. The sequencer decides the step one cycle
+ahead from registered state, each tile registers it at its boundary, and the
+operand data entering the array is delayed by the same cycle. Row r's tags
+come from a delay line of R stages, so that they match the feeders' pre-skew.
+
+The drain runs one column pair at a time, 16 cycles a pair, bottom row
+first. A pair starts once the copy wavefront has passed its bottom row and
+the buffer can take the column block. The next pass's copy may enter a pair
+only after that pair has drained, and the sequencer withholds the step until
+then. With a pass starting at T0, pair j drains from T0 + 16 + 16j to
+T0 + 32 + 16j and the next copy reaches it at T0 + K + 2j, so the array never
+waits for K >= 256. Below that it stalls and stays correct down to K = R + 1;
+shorter passes would deadlock, so the K register refuses them.
+
+Epilogue
+--------
+
+The drain select takes the two values of the active pair, shifts, rounds and
+saturates them to INT16, and passes them with their row, pair, column block
+and block parity to the statistics and the buffer. The statistics update an
+R-entry store of sums and sums of squares as a pipelined read-modify-write
+whose latency stays below R cycles, since the drain revisits a row every R
+cycles. When a row block ends, the sums are moved aside and the mean and
+reciprocal standard deviation of each row are computed into one of two sets,
+selected by block parity, because the normalize of block b still runs while
+block b + 1's statistics are written.
+
+Each buffer is four 256x128 SRAMs. A 128-bit word holds four consecutive
+rows of one column pair. Column block p goes to SRAM p mod 4 at word
+(p div 4) x 64 + 4j + q. The normalize reads a buffer in write order, one
+word every four cycles, while the writer also uses one word every four
+cycles. A column block may be written only after its previous contents were
+read. After a result stall the reader and the writer can meet in one SRAM,
+so each SRAM is arbitrated every cycle: the read goes first and the write
+word waits in a register for the next free cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - clk
+     - 0.889 ns, 27 ps setup and 8 ps hold uncertainty
+     - 10 ns
+     - array, sequencer, epilogue, registers
+   * - reg_clk
+     - 4.0 ns
+     - 10 ns
+     - register port
+
+The clocks are asynchronous in every mode and meet only in the register
+port's handshake. The modes are func, with scan_en and scan_mode at 0, and
+shift, with both at 1 by case analysis. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF.
+
+Scan is full. Every flop is on a chain except the asynchronous stages of the
+two reset synchronizers. Each chain holds flops of one clock, so no lockup
+latch is needed. Each tile has four chains, and the top joins the chains of
+one tile column in series through the channels (chains 0 to 15). The top's
+own compute-clock flops form chains 16 to 18 and its register-clock flops
+chain 19. Clock gates are ICGx1 cells whose test enable is scan_en. In
+scan_mode the reset synchronizers are bypassed so that the tester drives
+both resets.
+
+Floorplan
+---------
+
+The tile is square at 60% utilization, with elements placed as a 4 x 8 grid
+in the data flow's order. Activation pins stand at each row's height on the
+west and east edges, weight and drain pins at each column's position on the
+north and south edges, so that every hop between tiles is a straight wire
+across one channel. The tile routes signals on M1 to M6 and has horizontal
+M6 supply straps on the pitch of the top's M8 straps.
+
+The top is a rectangle. The tiles fill the north, with channels of about
+4 um that carry the clock tree, hold buffers and scan. A band along the north
+edge holds the weight queues, and one along the west edge the activation
+queues, the register port and the reset synchronizers. The south band holds
+the drain select under the array and the statistics, buffer control and
+normalize beside the nine SRAMs, which stand unturned in one row, mirrored in
+pairs so that each pair's pins face a shared channel. Results leave on the
+south edge and the compute clock enters at the south-west corner. The top
+routes signals on M1 to M7 and its grid on M8 and M9, with via stacks through
+M7 onto the tiles' M6 straps and M5 straps across the SRAMs' M4 rails.
+
+Top utilization is counted flat: the cell area of the 16 tiles and of the
+top, plus the SRAM area, over the top's core area, against 54%.
+
+Clock tree
+----------
+
+The compute clock enters at the south-west corner. A buffered trunk runs
+north along the west band to the array's centre, and a two-level H-tree in
+the channels drives the 16 tile clock pins with equal branches, so that
+neighbouring tiles see their clock within about 20 ps. Separate branches
+drive the north, west and south regions of the top, balanced to the latency
+of the tiles' registers. The register clock has its own small tree.
+
+Insertion delay is limited to 595 ps to any flop and 350 ps inside a tile,
+skew to 100 ps across the block and 80 ps inside a tile.
+
+Power
+-----
+
+The static IR-drop budget of 3% per rail is shared: 1.0% inside a tile, from
+its M6 supply pins, and 2.0% at the top, from the bump sites on M9 to the
+tiles' and SRAMs' pins. Each 256x128 SRAM counts 4 mW and the 64x256 3 mW.
+
+Timing budgets
+--------------
+
+* The accumulate loop is flop to flop inside one element. SLVT may be used
+  on it, within 32% of cells at each level.
+* Tile hops are flop to flop across one channel. Setup is easy, and hold
+  depends on the skew between neighbouring tiles.
+* SRAMs have a typical-only model, so their instances get a 10% derate and
+  the figures that rest on them are estimates. Every SRAM input comes from a
+  register and read data is registered before use.
+* Operand and result budgets count from the mean clock arrival at the port
+  registers, because the feeders and the result sink are clocked with a
+  matched insertion delay. Register and test ports count from the pin.
