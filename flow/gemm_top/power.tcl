@@ -1,0 +1,127 @@
+# power grid of the top
+# M1 and M2 rails and M5 straps feed the top's cells, M5 straps cross the
+# SRAMs' M4 rails, and the block grid runs on M8 (east to west) and M9 (north
+# to south). Every M8 strap lies over a tile M6 strap of its net and joins it
+# through a via stack in M7.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# M8 straps on the tile straps
+# VDD and VSS straps repeat at the tile's strap pitch, each centred on a tile
+# strap of its net in the south tile row. The tile pitch is 4 nm short of ten
+# strap pitches, so the north tile row sees its straps 12 nm off centre.
+set core [$layout getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set south_tile_y [microns [[[$layout findInst u_tile_3_0] getBBox] yMin]]
+set m8_width $setup(m8_width)
+set m8_vdd [expr {$south_tile_y + [lindex $tile_vdd 0] - $m8_width / 2 - $core_y}]
+set m8_offset [expr {fmod($m8_vdd, $strap_pitch)}]
+set vss_above [expr {fmod([lindex $tile_vss 0] - [lindex $tile_vdd 0] + $strap_pitch, $strap_pitch)}]
+set m8_spacing [expr {$vss_above - $m8_width}]
+
+# M9 straps
+# Pairs on a 7.776 um pitch, starting at the core's west edge.
+set m9_pitch $setup(m9_pitch)
+set m9_width $setup(m9_width)
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+
+# M5 straps
+# VDD and VSS alternate at half the pitch, as in the tile.
+set m5_pitch $setup(m5_pitch)
+set m5_width $setup(m5_width)
+set m5_spacing [expr {$m5_pitch / 2 - $m5_width}]
+
+# core grid
+define_pdn_grid -name top -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -pitch $m5_pitch -spacing $m5_spacing -offset 0.5
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $strap_pitch -spacing $m8_spacing \
+    -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_spacing \
+    -offset 1.0 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+# Short M7 straps over each tile cross both the tile's M6 straps and the
+# M8 straps, so every M8 strap meets every tile strap of its net in a via
+# stack at each crossing. A via stack straight from M8 to the parallel M6
+# strap would lay an M7 strip across the whole tile and close M7 there.
+set m7_pitch $setup(m7_pitch)
+set m7_width $setup(m7_width)
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+define_pdn_grid -name tiles -macro -cells gemm_tile -starts_with POWER
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -pitch $m7_pitch -spacing $m7_spacing -offset 1.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
+
+# SRAMs
+# M5 straps cross the SRAMs' horizontal M4 rails. The SRAMs stand unturned,
+# since a turned SRAM would lay its rails parallel to the straps.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256}
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $m5_pitch -spacing $m5_spacing -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+
+pdngen -failed_via_report $build/reports/power_failed_vias.rpt
+
+# grid checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt
+}
+
+# tile supply pins without a via
+# Every M6 supply strap of every tile must meet a V6 cut of its own net.
+# The listing names each strap that has none, and the stage stops on it.
+proc supply_cuts {net layer} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { continue }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getName] ne $layer} { continue }
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+set listing [open $build/reports/tile_supply_vias.rpt w]
+set missing 0
+set checked 0
+foreach net {VDD VSS} {
+    set cuts [supply_cuts $net M6]
+    foreach inst [$layout getInsts] {
+        if {[$inst getMaster] ne $tile_master} { continue }
+        if {[$inst getOrient] ne "R0"} { error "[$inst getName] is not unturned" }
+        lassign [$inst getLocation] x0 y0
+        foreach mpin [[$tile_master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} { continue }
+                set xl [expr {$x0 + [$box xMin]}]
+                set yl [expr {$y0 + [$box yMin]}]
+                set xh [expr {$x0 + [$box xMax]}]
+                set yh [expr {$y0 + [$box yMax]}]
+                set count 0
+                foreach cut $cuts {
+                    lassign $cut cxl cyl cxh cyh
+                    if {$cxl < $xh && $cxh > $xl && $cyl < $yh && $cyh > $yl} { incr count }
+                }
+                incr checked
+                puts $listing [format "%-12s %-4s y %8.3f  %3d vias" [$inst getName] $net [microns [expr {($yl + $yh) / 2}]] $count]
+                if {$count == 0} { incr missing }
+            }
+        }
+    }
+}
+close $listing
+puts "power: $checked tile supply straps, $missing without a via"
+if {$missing} { error "$missing tile supply straps have no via, see $build/reports/tile_supply_vias.rpt" }

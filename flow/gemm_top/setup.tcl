@@ -1,0 +1,91 @@
+# gemm_top settings, by stage of the flow
+
+# libraries
+set kit(vts) {L SL}
+set setup(corners) {slow SS fast FF}
+set setup(sdc) constraints/gemm_top.sdc
+
+# hardened tile
+# The tile's hand-off views, one Liberty file a corner. GEMM_TILE_VIEWS
+# points at another folder of the same views, such as an early abstract.
+set setup(tile_views) build/gemm_tile/views
+if {[info exists ::env(GEMM_TILE_VIEWS)]} {
+    set setup(tile_views) $::env(GEMM_TILE_VIEWS)
+}
+set setup(tile_lef) $setup(tile_views)/gemm_tile.lef
+set setup(tile_libs) [dict create \
+    slow $setup(tile_views)/gemm_tile_SS.lib \
+    fast $setup(tile_views)/gemm_tile_FF.lib]
+
+# SRAMs
+# The kit gives them a typical view only, which serves every corner.
+set setup(srams) {fakeram_256x128 fakeram7_64x256}
+
+# floorplan
+# The tile pitch is the tile side plus a channel of at least 3.99 um, rounded
+# to ten of the tile's M6 strap pitches on a 0.432 um grid. The bands around
+# the array and the south band's channels are sized in the plan.
+set setup(channel) 3.99
+set setup(core_margin) 2.16
+set setup(west_band) 6.0
+set setup(north_band) 5.4
+set setup(east_band) 1.0
+set setup(drain_band) 5.4
+set setup(sram_channel) 10.8
+set setup(macro_grid) 0.432
+set setup(macro_halo) {0.432 0.27}
+
+# power grid
+set setup(m5_width) 0.120
+set setup(m5_pitch) 2.16
+set setup(m7_width) 0.160
+set setup(m7_pitch) 7.776
+set setup(m8_width) 1.6
+set setup(m9_width) 1.6
+set setup(m9_pitch) 7.776
+set setup(bump_pitch) 40.0
+set setup(bump_pad) 16.0
+
+# routing
+set setup(signal_layers) M2-M7
+set setup(clock_layers) M4-M7
+set setup(clock_layer) M6
+
+# scan
+# Chains 16 to 18 take the top's clk registers and chain 19 the register
+# port's.
+set setup(chains) {16 clk 17 clk 18 clk 19 reg_clk}
+
+# placement
+set setup(density) 0.45
+
+# clock tree
+set setup(clock_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set setup(clock_root) BUFx12_ASAP7_75t_L
+set setup(max_skew) 40
+
+# repair
+set setup(hold_margin) 10
+set setup(setup_margin) 5
+
+# views of the macros, at each corner beside the kit's cells
+# The first cell library read sets the time unit, so the macros' Liberty
+# comes last. The RVT buffers are read only for the ports' driving cell and
+# are barred from the layout.
+proc read_kit_views {} {
+    global kit setup
+    read_lef $kit(tech_lef)
+    foreach lef $kit(lefs) { read_lef $lef }
+    foreach sram $setup(srams) { read_lef $kit(dir)/lef/$sram.lef }
+    read_lef $setup(tile_lef)
+    define_corners {*}[dict keys $setup(corners)]
+    dict for {corner name} $setup(corners) {
+        foreach lib [kit_libs $name] { read_liberty -corner $corner $lib }
+        read_liberty -corner $corner $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${name}_nldm_220122.lib.gz
+        read_liberty -corner $corner [dict get $setup(tile_libs) $corner]
+        foreach sram $setup(srams) { read_liberty -corner $corner $kit(dir)/lib/NLDM/$sram.lib }
+    }
+    set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+}
+
+source [file dirname [info script]]/overrides.tcl
