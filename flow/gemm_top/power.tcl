@@ -72,11 +72,6 @@ add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
 
 pdngen -failed_via_report $build/reports/power_failed_vias.rpt
 
-# grid checks
-foreach net {VDD VSS} {
-    check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt
-}
-
 # tile supply pins without a via
 # Every M6 supply strap of every tile must meet a V6 cut of its own net.
 # The listing names each strap that has none, and the stage stops on it.
@@ -125,3 +120,8 @@ foreach net {VDD VSS} {
 close $listing
 puts "power: $checked tile supply straps, $missing without a via"
 if {$missing} { error "$missing tile supply straps have no via, see $build/reports/tile_supply_vias.rpt" }
+
+# grid checks
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt
+}
