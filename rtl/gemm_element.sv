@@ -30,7 +30,7 @@ module gemm_element
   logic [TAG_BITS-1:0]  tag;
   logic [DATA_BITS-1:0] w;
   logic [PAIR_BITS-1:0] sum;
-  logic [PAIR_BITS:1]   carry;
+  logic [PAIR_BITS:2]   carry;
   logic [TAG_BITS-1:0]  mtag;
   logic [ACC_BITS-1:0]  acc;
   logic                 copy_pending;
@@ -104,19 +104,20 @@ module gemm_element
   assign rows[DIGITS] = 15'h2b00 | {8'd0, negate[3], 1'b0, negate[2], 1'b0, negate[1], 1'b0, negate[0]};
 
   // 3:2 compressor tree
+  // Column 0 never produces a carry, so the carry word starts at bit 2.
   logic [PAIR_BITS-1:0] first_sum;
   logic [PAIR_BITS-1:0] first_carry;
   logic [PAIR_BITS-1:0] second_sum;
   logic [PAIR_BITS-1:0] second_carry;
   logic [PAIR_BITS-1:0] third_sum;
-  logic [PAIR_BITS-1:0] third_carry;
+  logic [PAIR_BITS:2]   third_carry;
 
-  assign first_sum = rows[0] ^ rows[1] ^ rows[2];
-  assign first_carry = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-  assign second_sum = first_sum ^ first_carry ^ rows[3];
-  assign second_carry = ((first_sum & first_carry) | (first_sum & rows[3]) | (first_carry & rows[3])) << 1;
-  assign third_sum = second_sum ^ second_carry ^ rows[4];
-  assign third_carry = (second_sum & second_carry) | (second_sum & rows[4]) | (second_carry & rows[4]);
+  assign first_sum = rows[1] ^ rows[2] ^ rows[3];
+  assign first_carry = ((rows[1] & rows[2]) | (rows[1] & rows[3]) | (rows[2] & rows[3])) << 1;
+  assign second_sum = rows[0] ^ rows[4] ^ first_carry;
+  assign second_carry = ((rows[0] & rows[4]) | (rows[0] & first_carry) | (rows[4] & first_carry)) << 1;
+  assign third_sum = first_sum ^ second_sum ^ second_carry;
+  assign third_carry = (first_sum[PAIR_BITS-1:1] & second_sum[PAIR_BITS-1:1]) | (first_sum[PAIR_BITS-1:1] & second_carry[PAIR_BITS-1:1]) | (second_sum[PAIR_BITS-1:1] & second_carry[PAIR_BITS-1:1]);
 
   // multiply stage
   always_ff @(posedge step_clk) begin
@@ -142,7 +143,7 @@ module gemm_element
   assign clear = mtag[TAG_VALID] & mtag[TAG_FIRST];
   assign previous = clear ? '0 : acc;
   assign addend_sum = {{(ACC_BITS-PAIR_BITS){1'b1}}, sum};
-  assign addend_carry = {{(ACC_BITS-PAIR_BITS-1){1'b0}}, carry, 1'b0};
+  assign addend_carry = {{(ACC_BITS-PAIR_BITS-1){1'b0}}, carry, 2'b00};
   assign loop_sum = previous ^ addend_sum ^ addend_carry;
   assign loop_carry = (previous & addend_sum) | (previous & addend_carry) | (addend_sum & addend_carry);
   assign total = loop_sum + (loop_carry << 1);
