@@ -2,9 +2,8 @@
 
 # mode
 # func and shift are the sign-off modes. The layout flow reads this file in
-# its own mode, layout, which times the func clocks with scan_en and
-# scan_mode left free, so that the scan and reset bypass paths get hold
-# repair in the same run.
+# its own mode, layout, which times the func clocks with scan_en left free,
+# so that the shift paths get hold repair in the same run.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -46,14 +45,17 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # test controls by mode
-if {$mode eq "func"} {
-    # scan_en and scan_mode are tied low in functional operation
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_mode]
-} elseif {$mode eq "shift"} {
+if {$mode eq "shift"} {
     # the tester holds scan_en and scan_mode high while the chains shift
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
+} else {
+    # scan_mode is tied low outside test, so the reset synchronizers are in use
+    set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+    # scan_en is tied low in functional operation
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
