@@ -136,7 +136,7 @@ early-abstract: $(BUILD)/2_floorplan.odb
 
 # sign-off
 SIGNOFF_OUT = $(BUILD)/so_quick
-OWN_CHECKS_gemm_tile = utilization pins layers clock_tree vt_share
+OWN_CHECKS_gemm_tile = utilization pins layers clock_tree vt_share scan_chains
 
 .PHONY: signoff signoff-level signoff-quick early checks
 signoff:
@@ -152,8 +152,11 @@ early: place
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/3_place.def
 
 checks: final
-	@for check in $(OWN_CHECKS_$(BLOCK)); do \
-		$(PNR_ENV) CHECK=$$check $(PNR) signoff/scripts/$$check.tcl || exit 1; done
+	@status=0; for check in $(OWN_CHECKS_$(BLOCK)); do \
+		LEVEL=$(BLOCK) LAYOUT_DEF=$(BUILD)/6_final.def $(PNR_ENV) $(PNR) signoff/scripts/$$check.tcl \
+			> $(BUILD)/logs/check_$$check.log 2>&1 || status=1; \
+		grep -h "^CHECK" $(BUILD)/logs/check_$$check.log || { echo "CHECK $$check FAIL: it did not run"; status=1; }; \
+	done; exit $$status
 
 # testbenches, which tb/bench.mk and other fragments add to TEST_TARGETS
 .PHONY: test

@@ -5,7 +5,7 @@ load_stage 4_cts
 
 # global route, judged before any detailed routing
 set_global_routing_layer_adjustment $setup(signal_layers) $setup(layer_adjustment)
-global_route -congestion_report_file $build/reports/5_congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/5_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_route global_routing
 
