@@ -291,8 +291,11 @@ module gemm_statistics
 
   for (genvar set = 0; set < 2; set++) begin : g_set
     for (genvar row = 0; row < ROWS; row++) begin : g_row
-      logic mean_clk;
-      logic scale_clk;
+      logic               mean_clk;
+      logic               scale_clk;
+      logic signed [24:0] mean_entry;
+      logic [13:0]        m1_entry;
+      logic [4:0]         e_entry;
 
       gemm_clock_gate u_mean_gate (
         .clk(clk),
@@ -309,13 +312,17 @@ module gemm_statistics
       );
 
       always_ff @(posedge mean_clk) begin
-        mean_set[set][row] <= mean_q9;
+        mean_entry <= mean_q9;
       end
 
       always_ff @(posedge scale_clk) begin
-        m1_set[set][row] <= rsqrt_mantissa[13:0];
-        e_set[set][row] <= rsqrt_exponent;
+        m1_entry <= rsqrt_mantissa[13:0];
+        e_entry <= rsqrt_exponent;
       end
+
+      assign mean_set[set][row] = mean_entry;
+      assign m1_set[set][row] = m1_entry;
+      assign e_set[set][row] = e_entry;
     end
   end
 
