@@ -18,6 +18,6 @@ KLAYOUT = klayout
 SIM = poppy sim
 
 # equivalence
-EQUIV = eqcheck --config
+include tools/equiv.mk
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version; klayout -v
