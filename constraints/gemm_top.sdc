@@ -56,6 +56,12 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
     # scan_en is tied low in functional operation
     set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "layout"} {
+    # The layout mode times scan_en as a clk input, so its fan-out to the
+    # register port's flops would count as a crossing into reg_clk. The shift
+    # mode times those paths against reg_clk, so the layout mode leaves them
+    # out.
+    set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # drivers and loads
@@ -77,7 +83,7 @@ set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # Chains 0 to 18 hold clk registers and chain 19 the register port's.
-set clk_test_inputs [get_ports {scan_en scan_mode}]
+set clk_test_inputs [get_ports scan_mode]
 set clk_test_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend clk_test_inputs [get_ports "scan_in\[$chain\]"]
@@ -117,6 +123,15 @@ if {$mode ne "shift"} {
     set register [at_mean_arrival reg_clk]
     set_input_delay {*}$compute -max 445 $clk_test_inputs
     set_input_delay {*}$compute -min 0 $clk_test_inputs
+    if {$mode eq "layout"} {
+        # In the layout mode scan_en stands for the shift mode's enable,
+        # which has 4 ns of a 10 ns period, so it is timed from the clock
+        # edge rather than against half the compute period.
+        set_input_delay -clock clk 0 [get_ports scan_en]
+    } else {
+        set_input_delay {*}$compute -max 445 [get_ports scan_en]
+        set_input_delay {*}$compute -min 0 [get_ports scan_en]
+    }
     set_output_delay {*}$compute -max 445 $clk_test_outputs
     set_output_delay {*}$compute -min 0 $clk_test_outputs
     set_input_delay {*}$register -max 2000 $reg_test_inputs
@@ -125,7 +140,7 @@ if {$mode ne "shift"} {
     set_output_delay {*}$register -min 0 $reg_test_outputs
 } else {
     # every port in shift, from the pin
-    set clk_inputs [concat $act_inputs $wgt_inputs $res_inputs $clk_test_inputs]
+    set clk_inputs [concat $act_inputs $wgt_inputs $res_inputs $clk_test_inputs [get_ports scan_en]]
     set clk_outputs [concat $act_outputs $wgt_outputs $res_outputs $clk_test_outputs]
     set reg_clk_inputs [concat $reg_inputs $reg_test_inputs]
     set reg_clk_outputs [concat $reg_outputs $reg_test_outputs]
