@@ -50,16 +50,27 @@ set setup(bump_pad) 16.0
 set setup(signal_layers) M2-M7
 set setup(clock_layers) M4-M7
 set setup(clock_layer) M6
+set setup(layer_adjustment) 0.25
+set setup(route_iterations) 64
 
 # scan
 # Chains 16 to 18 take the top's clk registers and chain 19 the register
 # port's.
 set setup(chains) {16 clk 17 clk 18 clk 19 reg_clk}
+set setup(chain_strips) 8
+set setup(first_stage) {*.meta*}
 
 # placement
-set setup(density) 0.45
+set setup(density) 0.60
+set setup(port_buffer) BUFx2_ASAP7_75t_L
 
 # clock tree
+set setup(trunk_buffer) BUFx24_ASAP7_75t_L
+set setup(tree_buffer) BUFx16f_ASAP7_75t_L
+set setup(trunk_step) 200.0
+set setup(delay_buffer) BUFx4_ASAP7_75t_L
+set setup(balance_tolerance) 10.0
+set setup(early_gate_sinks) 64
 set setup(clock_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set setup(clock_root) BUFx12_ASAP7_75t_L
 set setup(max_skew) 40

@@ -1,0 +1,433 @@
+# gemm_top clock tree
+# clk: a buffered trunk from the south-west pin, an H-tree in the channels to
+# the 16 tile clock pins, and branches from the H-tree's root to the north,
+# west and south regions of the top, whose leaf trees the tree builder makes.
+# reg_clk: the tree builder's own small tree from its pin.
+
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
+
+proc microns {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+proc box_microns {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# channels
+# The tiles' clock pins stand at the middle of their south edges, so the
+# pins of tile row r lie in the channel below that row (the drain band for
+# row 3). Vertical channel k runs between tile columns k and k + 1.
+for {set row 0} {$row < 4} {incr row} {
+    for {set column 0} {$column < 4} {incr column} {
+        set tile_box($row,$column) [box_microns [[$layout findInst u_tile_${row}_${column}] getBBox]]
+    }
+}
+set channel [expr {[lindex $tile_box(0,1) 0] - [lindex $tile_box(0,0) 2]}]
+for {set column 0} {$column < 3} {incr column} {
+    set vertical($column) [expr {[lindex $tile_box(0,$column) 2] + $channel / 2}]
+}
+for {set row 0} {$row < 4} {incr row} {
+    set pin_channel($row) [expr {[lindex $tile_box($row,0) 1] - $channel / 2}]
+    set row_middle($row) [expr {([lindex $tile_box($row,0) 1] + [lindex $tile_box($row,0) 3]) / 2}]
+}
+set array_box [list [lindex $tile_box(3,0) 0] [lindex $tile_box(3,0) 1] [lindex $tile_box(0,3) 2] [lindex $tile_box(0,3) 3]]
+set core [box_microns [$layout getCoreArea]]
+set west_band [expr {([lindex $core 0] + [lindex $array_box 0]) / 2}]
+
+# legal places for the tree's buffers
+# Each buffer goes to the free row site nearest its target, clear of taps,
+# end caps and the buffers placed before it, and is made firm so that
+# legalization moves the other cells around it.
+set blocked {}
+foreach inst [$layout getInsts] {
+    if {[$inst getPlacementStatus] in {LOCKED FIRM FIXED} && ![[$inst getMaster] isBlock]} {
+        lappend blocked [box_microns [$inst getBBox]]
+    }
+}
+
+proc overlaps {box others} {
+    lassign $box xl yl xh yh
+    foreach other $others {
+        lassign $other oxl oyl oxh oyh
+        if {$xl < $oxh && $xh > $oxl && $yl < $oyh && $yh > $oyl} { return 1 }
+    }
+    return 0
+}
+
+proc place_buffer {inst x y} {
+    global layout blocked dbu
+    set width [microns [[$inst getMaster] getWidth]]
+    set near {}
+    foreach other $blocked {
+        lassign $other oxl oyl oxh oyh
+        if {$oxh > $x - 20 && $oxl < $x + 20 && $oyh > $y - 10 && $oyl < $y + 10} { lappend near $other }
+    }
+    set best {}
+    foreach row [$layout getRows] {
+        lassign [box_microns [$row getBBox]] rxl ryl rxh ryh
+        set distance_y [expr {abs(($ryl + $ryh) / 2 - $y)}]
+        if {$distance_y > 6.0 || $rxh < $x - 12 || $rxl > $x + 12 || $rxh - $rxl < $width} { continue }
+        set site [microns [[$row getSite] getWidth]]
+        set start [expr {min(max($x - $width / 2, $rxl), $rxh - $width)}]
+        set start [expr {$rxl + round(($start - $rxl) / $site) * $site}]
+        for {set step 0} {$step < 100} {incr step} {
+            set found 0
+            foreach sign {1 -1} {
+                set left [expr {$start + $sign * $step * $site}]
+                if {$left < $rxl - 1e-6 || $left + $width > $rxh + 1e-6} { continue }
+                set box [list $left $ryl [expr {$left + $width}] $ryh]
+                if {[overlaps $box $near]} { continue }
+                set cost [expr {abs($left + $width / 2 - $x) + $distance_y}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $box [$row getOrient]] }
+                set found 1
+                break
+            }
+            if {$found} { break }
+        }
+    }
+    if {$best eq ""} { error "no free site near $x $y for [$inst getName]" }
+    lassign $best cost box orient
+    $inst setOrient $orient
+    $inst setLocation [expr {round([lindex $box 0] * $dbu)}] [expr {round([lindex $box 1] * $dbu)}]
+    $inst setPlacementStatus FIRM
+    lappend blocked $box
+}
+
+# A buffer at (x, y) driven by net input; returns its output net.
+set tree_nets {}
+proc tree_buffer {name master x y input} {
+    global layout
+    set inst [odb::dbInst_create $layout [[ord::get_db] findMaster $master] $name]
+    place_buffer $inst $x $y
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $layout ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    lappend ::tree_nets [$output getName]
+    return $output
+}
+
+# Repeaters along a path of points, one every step um or at each corner;
+# returns the last one's output net.
+proc tree_path {prefix master points step input} {
+    set net $input
+    set index 0
+    set previous [lindex $points 0]
+    set travelled 0.0
+    foreach point [lrange $points 1 end] {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set pieces [expr {max(1, int(ceil($length / $step)))}]
+        for {set piece 1} {$piece <= $pieces} {incr piece} {
+            set x [expr {$x0 + ($x1 - $x0) * $piece / $pieces}]
+            set y [expr {$y0 + ($y1 - $y0) * $piece / $pieces}]
+            set net [tree_buffer ${prefix}_$index $master $x $y $net]
+            incr index
+        }
+        set previous $point
+    }
+    return $net
+}
+
+# clock loads
+# The tiles go on the H-tree, the SRAMs wait until the leaf trees stand,
+# and every other sink joins the branch of its region.
+set clock_net [[$layout findBTerm clk] getNet]
+set tile_pins {}
+set sram_pins {}
+set region_pins {north {} west {} south {}}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    $iterm disconnect
+    if {[$master getName] eq "gemm_tile"} {
+        dict set tile_pins [$inst getName] $iterm
+        continue
+    }
+    if {[$master isBlock]} {
+        lappend sram_pins $iterm
+        continue
+    }
+    lassign [box_microns [$inst getBBox]] xl yl xh yh
+    set x [expr {($xl + $xh) / 2}]
+    set y [expr {($yl + $yh) / 2}]
+    if {$y < [lindex $array_box 1]} {
+        dict lappend region_pins south $iterm
+    } elseif {$x < [lindex $array_box 0]} {
+        dict lappend region_pins west $iterm
+    } elseif {$y > $row_middle(0)} {
+        dict lappend region_pins north $iterm
+    } elseif {$y < $row_middle(3)} {
+        dict lappend region_pins south $iterm
+    } else {
+        dict lappend region_pins west $iterm
+    }
+}
+if {[dict size $tile_pins] != 16} { error "expected 16 tile clock pins on clk, found [dict size $tile_pins]" }
+dict for {region pins} $region_pins { puts "clock: [llength $pins] sinks in the $region region" }
+
+# trunk
+# North along the west band to the channel below tile row 2, east along it
+# to the middle vertical channel, and north to the root beside the middle
+# of tile row 2.
+set pin_box [box_microns [[$layout findBTerm clk] getBBox]]
+set pin_x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
+set root_x $vertical(1)
+set root_y $row_middle(2)
+set trunk_points [list \
+    [list $west_band [lindex $core 1]] \
+    [list $west_band $pin_channel(2)] \
+    [list $root_x $pin_channel(2)] \
+    [list $root_x $root_y]]
+set entry [tree_buffer clk_entry $setup(trunk_buffer) $pin_x [expr {[lindex $core 1] + 0.5}] $clock_net]
+set root_net [tree_path clk_trunk $setup(trunk_buffer) $trunk_points $setup(trunk_step) $entry]
+
+# The last trunk buffer is the H-tree's root. A second buffer beside it,
+# on the same input, drives the region branches, so that the H-tree's root
+# net carries only the two spines.
+set root_feed [[[[$root_net getFirstOutput] getInst] findITerm A] getNet]
+set region_root [tree_buffer clk_regions $setup(trunk_buffer) $root_x $root_y $root_feed]
+
+# H-tree
+# From the root the spine runs up and down the middle channel, a tile pitch
+# each way, to the middles of tile rows 1 and 3, and from there half a pitch
+# each way to the four channels that hold the tile pins. In each channel a
+# buffer at the middle drives one a pitch to each side, between two tiles,
+# which feeds both of their pins half a pitch away. Every tile pin is
+# therefore three tile pitches of wire and four buffers from the root.
+set spine(0) [tree_buffer clk_spine_north $setup(tree_buffer) $root_x $row_middle(1) $root_net]
+set spine(1) [tree_buffer clk_spine_south $setup(tree_buffer) $root_x $row_middle(3) $root_net]
+for {set row 0} {$row < 4} {incr row} {
+    set feed [tree_buffer clk_channel_$row $setup(tree_buffer) $root_x $pin_channel($row) $spine([expr {$row / 2}])]
+    foreach side {west east} column {0 2} {
+        set vertical_index [expr {$column == 0 ? 0 : 2}]
+        set pair [tree_buffer clk_pair_${row}_$side $setup(tree_buffer) $vertical($vertical_index) $pin_channel($row) $feed]
+        foreach tile_column [list $column [expr {$column + 1}]] {
+            [dict get $tile_pins u_tile_${row}_${tile_column}] connect $pair
+        }
+    }
+}
+
+# region branches
+# Each region's branch runs from the region root through a chain of
+# repeaters along the channels to the region's middle, where its tap drives
+# the leaf tree.
+set north_y [expr {([lindex $array_box 3] + [lindex $core 3]) / 2}]
+set south_y [expr {([lindex $core 1] + [lindex $array_box 1]) / 2}]
+set west_y [expr {([lindex $array_box 1] + [lindex $array_box 3]) / 2}]
+set region_points [dict create \
+    north [list [list $root_x $root_y] [list $root_x $north_y]] \
+    south [list [list $root_x $root_y] [list $root_x $south_y]] \
+    west [list [list $root_x $root_y] [list $root_x $pin_channel(2)] [list $west_band $pin_channel(2)] [list $west_band $west_y]]]
+set tap_nets {}
+dict for {region pins} $region_pins {
+    if {![llength $pins]} { continue }
+    set tap [tree_path clk_${region} $setup(tree_buffer) [dict get $region_points $region] $setup(trunk_step) $region_root]
+    foreach iterm $pins { $iterm connect $tap }
+    dict set tap_nets $region $tap
+}
+
+# The trunk, the H-tree and the branches route at twice the width and the
+# spacing of the layer.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach name $tree_nets { assign_ndr -ndr clock_trunk -net $name }
+
+# gated branches
+# Each clock gate output gets its own leaf tree. A gate with many registers
+# behind it would add its whole subtree after a leaf of the region's tree,
+# so it takes its clock from the region tap's input, one buffer ahead of the
+# tap, and its subtree grows beside the region's.
+set gated_nets {}
+dict for {region tap} $tap_nets {
+    set tap_input [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
+    foreach iterm [$tap getITerms] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]] || [$iterm isOutputSignal]} { continue }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} { continue }
+        lappend gated_nets [$gated getName]
+        if {[$gated getITermCount] > $setup(early_gate_sinks)} {
+            $iterm disconnect
+            $iterm connect $tap_input
+            puts "clock: [$inst getName] with [expr {[$gated getITermCount] - 1}] registers ahead of the $region tap"
+        }
+    }
+}
+
+# leaf trees
+set leaf_nets [lmap net [dict values $tap_nets] { $net getName }]
+lappend leaf_nets {*}$gated_nets [[[$layout findBTerm reg_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $setup(clock_buffers) -root_buf $setup(clock_root) \
+    -sink_clustering_enable
+
+# SRAM clocks
+# Each SRAM takes its clock from the leaf buffer of the south region nearest
+# its clock pin, so that it is clocked with the registers around it.
+set leaves {}
+foreach iterm [dict get $region_pins south] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} { continue }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            dict set leaves [$net getName] [list $net {*}[box_microns [[$driver getInst] getBBox]]]
+        }
+    }
+}
+foreach iterm $sram_pins {
+    lassign [box_microns [$iterm getBBox]] xl yl xh yh
+    set best {}
+    dict for {name leaf} $leaves {
+        lassign $leaf net lxl lyl lxh lyh
+        set distance [expr {abs(($lxl + $lxh - $xl - $xh) / 2) + abs(($lyl + $lyh - $yl - $yh) / 2)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    $iterm connect [lindex $best 1]
+    puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [[lindex $best 1] getName] [lindex $best 0]]
+}
+
+# latency measures
+proc tile_tree_latency {slew} {
+    global setup
+    set text [read [set file [open [dict get $setup(tile_libs) slow]]]][close $file]
+    set pin [string first "pin(\"clk\")" $text]
+    if {$pin < 0} { set pin [string first "pin (clk)" $text] }
+    set arc [string first "max_clock_tree_path" $text $pin]
+    if {$pin < 0 || $arc < 0} { error "no clock tree path on the tile's clk pin" }
+    regexp {cell_rise\(([^)]+)\)\s*\{\s*values\("([^"]+)"\)} [string range $text $arc end] -> template values
+    set head [string first "lu_table_template($template)" $text]
+    regexp {index_1\s*\("([^"]+)"\)} [string range $text $head end] -> slews
+    set slews [split [string map {" " ""} $slews] ,]
+    set values [split [string map {" " ""} $values] ,]
+    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
+    set s0 [lindex $slews [expr {$index - 1}]]
+    set s1 [lindex $slews $index]
+    set v0 [lindex $values [expr {$index - 1}]]
+    set v1 [lindex $values $index]
+    expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
+}
+
+proc mean_late_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+
+proc gated_registers {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} { continue }
+        set inst [$load getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            lappend pins {*}[gated_registers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc region_registers {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
+        lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    return $pins
+}
+
+proc remove_delay_chain {region count} {
+    global layout blocked
+    set first [[$layout findInst clk_${region}_0] findITerm A]
+    set head [[[$layout findInst clk_${region}_delay_0] findITerm A] getNet]
+    $first disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [$layout findInst clk_${region}_delay_$index]
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set blocked [lrange $blocked 0 end-$count]
+    $first connect $head
+}
+
+proc delay_chain {region count} {
+    global layout setup
+    set first_inst [$layout findInst clk_${region}_0]
+    set first [$first_inst findITerm A]
+    lassign [box_microns [$first_inst getBBox]] x y
+    set net [$first getNet]
+    $first disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $layout [[ord::get_db] findMaster $setup(delay_buffer)] clk_${region}_delay_$index]
+        place_buffer $inst $x $y
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $layout clk_${region}_delay_${index}_net]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+    }
+    $first connect $net
+}
+
+# small clock gates
+# A gate left at a leaf of the region's tree clocks its registers one gate
+# and one subtree later than the region's own. Where that lag exceeds half a
+# buffer, the gate moves up one level of the region's tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach region [dict keys $tap_nets] {
+    set region_mean [mean_late_arrival [region_registers [dict get $region_pins $region]]]
+    set lifted 0
+    foreach iterm [dict get $region_pins $region] {
+        set inst [$iterm getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+        set leaf [$iterm getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} { continue }
+        set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+        if {![llength $registers]} { continue }
+        if {[mean_late_arrival $registers] - $region_mean < $setup(balance_tolerance)} { continue }
+        $iterm disconnect
+        $iterm connect [[[$driver getInst] findITerm A] getNet]
+        incr lifted
+    }
+    puts "clock: $lifted clock gates of the $region region moved up one level"
+}
+
+# balance
+# The top's registers should see the latency of the tiles' registers: the
+# mean arrival at the tile clock pins plus the tile's own tree, which its
+# Liberty gives as the clock tree path at that pin's slew. Each region whose
+# registers are earlier gets a chain of delay buffers beside the first
+# buffer of its branch, sized from one trial.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_clock_pins [lmap name [dict keys $tile_pins] { get_pins $name/clk }]
+set pin_arrival [mean_late_arrival $tile_clock_pins]
+set pin_slew [expr {[tcl::mathop::+ {*}[lmap pin $tile_clock_pins { get_property $pin slew_max_rise }]] / 16}]
+set target [expr {$pin_arrival + [tile_tree_latency $pin_slew]}]
+puts [format "clock: tile pins %.1f ps, tile registers %.1f ps" $pin_arrival $target]
+
+dict for {region pins} $region_pins {
+    if {![llength $pins]} { continue }
+    set registers [region_registers $pins]
+    set before [mean_late_arrival $registers]
+    set lag [expr {$target - $before}]
+    if {$lag < $setup(balance_tolerance)} {
+        puts [format "clock: %s region %.1f ps, left as it is" $region $before]
+        continue
+    }
+    delay_chain $region 4
+    estimate_parasitics -placement
+    set trial [mean_late_arrival $registers]
+    set stage [expr {($trial - $before) / 4}]
+    set count [expr {max(0, round($lag / $stage))}]
+    remove_delay_chain $region 4
+    if {$count} { delay_chain $region $count }
+    estimate_parasitics -placement
+    puts [format "clock: %s region %.1f ps, %d delay buffers of %.1f ps, now %.1f ps" \
+        $region $before $count $stage [mean_late_arrival $registers]]
+}
