@@ -17,7 +17,7 @@ KLAYOUT = klayout
 # simulation
 SIM = poppy sim
 
-# equivalence
-include tools/equiv.mk
+# equivalence, run by tools/eqcheck/run.tcl
+EQUIV = eqcheck
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version; openroad -version; klayout -v
