@@ -7,11 +7,11 @@ SHELL := /bin/bash
 
 LEVELS := gemm_tile gemm_top
 BLOCK ?= gemm_tile
-BUILD = build/$(BLOCK)
+BUILD ?= build/$(BLOCK)
 
 include tools/tools.mk
 -include tb/bench.mk
--include $(wildcard flow/*/block.mk doc/doc.mk)
+-include $(filter-out tb/bench.mk,$(wildcard tb/*.mk flow/*/*.mk doc/*.mk))
 
 # design sources, from each level's design file, else from the list here
 DESIGN_gemm_tile ?= designs/gemm_tile.json
@@ -137,8 +137,9 @@ early-abstract: $(BUILD)/2_floorplan.odb
 # sign-off
 SIGNOFF_OUT = $(BUILD)/so_quick
 OWN_CHECKS_gemm_tile = utilization pins layers clock_tree vt_share scan_chains
+PLACED_CHECKS_gemm_tile = pins layers scan_chains
 
-.PHONY: signoff signoff-level signoff-quick early checks
+.PHONY: signoff signoff-level signoff-quick early checks checks-placed
 signoff:
 	@for level in $(LEVELS); do $(MAKE) signoff-level BLOCK=$$level || exit 1; done
 
@@ -156,6 +157,14 @@ checks: final
 		LEVEL=$(BLOCK) LAYOUT_DEF=$(BUILD)/6_final.def $(PNR_ENV) $(PNR) signoff/scripts/$$check.tcl \
 			> $(BUILD)/logs/check_$$check.log 2>&1 || status=1; \
 		grep -h "^CHECK" $(BUILD)/logs/check_$$check.log || { echo "CHECK $$check FAIL: it did not run"; status=1; }; \
+	done; exit $$status
+
+# the floorplan, layer and scan targets on the placed layout, for CI
+checks-placed: place
+	@status=0; for check in $(PLACED_CHECKS_$(BLOCK)); do \
+		CHECK_STAGE=placed LEVEL=$(BLOCK) LAYOUT_DEF=$(BUILD)/3_place.def $(PNR_ENV) $(PNR) signoff/scripts/$$check.tcl \
+			> $(BUILD)/logs/check_placed_$$check.log 2>&1 || status=1; \
+		grep -h "^CHECK" $(BUILD)/logs/check_placed_$$check.log || { echo "CHECK $$check FAIL: it did not run"; status=1; }; \
 	done; exit $$status
 
 # testbenches, which tb/bench.mk and other fragments add to TEST_TARGETS

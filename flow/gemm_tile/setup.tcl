@@ -49,3 +49,4 @@ set setup(max_skew) 40
 # repair
 set setup(hold_margin) 5
 set setup(setup_margin) 5
+set setup(eco_hold_margin) 8

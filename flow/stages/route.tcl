@@ -24,6 +24,11 @@ report_stage 5_global_route_repaired global_routing
 # detailed route
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $setup(route_iterations) \
     -verbose 0
+
+# the level's own repair on extracted wires
+if {[file exists $flow_dir/$block/eco.tcl]} {
+    source $flow_dir/$block/eco.tcl
+}
 check_antennas -report_file $build/reports/5_antenna.rpt
 
 save_stage 5_route

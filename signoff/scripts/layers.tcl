@@ -7,6 +7,14 @@ source signoff/scripts/load.tcl
 set signal_layers {M1 M2 M3 M4 M5 M6}
 set supply_layers {M1 M2 M5 M6}
 
+# the flow's own layer settings
+source flow/$level/setup.tcl
+foreach range [list $setup(signal_layers) $setup(clock_layers)] {
+    foreach layer [split $range -] {
+        if {$layer ni $signal_layers} { fail "the flow routes on $layer ($range)" }
+    }
+}
+
 proc wire_layers {net} {
     set found {}
     set wire [$net getWire]
@@ -29,7 +37,9 @@ foreach net [$block getNets] {
         if {$layer ni $signal_layers} { fail "[$net getName] is routed on $layer" }
     }
 }
-if {$routed == 0} { fail "no routed signal net" }
+# a placed layout (CHECK_STAGE=placed) has no signal wires yet
+set placed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "placed"}]
+if {$routed == 0 && !$placed} { fail "no routed signal net" }
 
 foreach net [$block getNets] {
     if {![$net isSpecial]} { continue }
