@@ -5,20 +5,25 @@ module gemm_tile_tb;
 
   import gemm_pkg::*;
 
-  localparam int ROWS_T = ROWS_PER_TILE;
-  localparam int COLS_T = COLS_PER_TILE;
-  localparam int PAIRS_T = PAIRS_PER_TILE;
-  localparam int ELEMENTS = ROWS_T * COLS_T;
+  localparam int ELEMENTS = ROWS_PER_TILE * COLS_PER_TILE;
   localparam int MAX_PASSES = 1024;
   localparam int MAX_ERRORS = 10;
 
-  // a pass is drained only if the next one is deep enough for its copy to clear the pair
-  localparam int MIN_FOLLOWING_DEPTH = ROWS_T + 1;
+  // A pass is drained only if the next one is deep enough for the pass's
+  // copy to leave the pair before the next copy arrives.
+  localparam int MIN_FOLLOWING_DEPTH = ROWS_PER_TILE + 1;
 
   localparam int KIND_RANDOM = 0;
   localparam int KIND_SATURATE = 1;
-  localparam int SATURATE_DEPTH = 133200;
-  localparam int SATURATE_TAIL = 256;
+  localparam int KIND_SATURATE_FLIPPED = 2;
+
+  // Every element reaches both limits over the two saturating passes:
+  // 131,072 products of 16,384 and 132,105 of -16,256 are needed, plus up
+  // to 64 random products at the start. Rows 2 and 3 then leave the limit
+  // in the last 128 products.
+  localparam int SATURATE_DEPTH = 132400;
+  localparam int SATURATE_PREFIX = 64;
+  localparam int SATURATE_TAIL = 128;
 
   localparam bit [7:0] CORNER_VALUES [8] = '{8'h80, 8'h7f, 8'h81, 8'hff, 8'h00, 8'h01, 8'h40, 8'hc0};
 
@@ -26,15 +31,15 @@ module gemm_tile_tb;
   logic clk;
   logic rst_n;
   logic step;
-  logic [PAIRS_T-1:0] drain_shift;
-  logic [ROWS_T*DATA_BITS-1:0] act_in;
-  logic [ROWS_T*TAG_BITS-1:0] act_tag_in;
-  logic [ROWS_T*DATA_BITS-1:0] act_out;
-  logic [ROWS_T*TAG_BITS-1:0] act_tag_out;
-  logic [COLS_T*DATA_BITS-1:0] wgt_in;
-  logic [COLS_T*ACC_BITS-1:0] drain_in;
-  logic [COLS_T*DATA_BITS-1:0] wgt_out;
-  logic [COLS_T*ACC_BITS-1:0] drain_out;
+  logic [PAIRS_PER_TILE-1:0] drain_shift;
+  logic [ROWS_PER_TILE*DATA_BITS-1:0] act_in;
+  logic [ROWS_PER_TILE*TAG_BITS-1:0] act_tag_in;
+  logic [ROWS_PER_TILE*DATA_BITS-1:0] act_out;
+  logic [ROWS_PER_TILE*TAG_BITS-1:0] act_tag_out;
+  logic [COLS_PER_TILE*DATA_BITS-1:0] wgt_in;
+  logic [COLS_PER_TILE*ACC_BITS-1:0] drain_in;
+  logic [COLS_PER_TILE*DATA_BITS-1:0] wgt_out;
+  logic [COLS_PER_TILE*ACC_BITS-1:0] drain_out;
   logic scan_en;
   logic [TILE_CHAINS-1:0] scan_in;
   logic [TILE_CHAINS-1:0] scan_out;
@@ -59,9 +64,9 @@ module gemm_tile_tb;
 
   // Loops run to these variables rather than to the constants, so that the
   // simulator keeps them as loops instead of unrolling every call inside.
-  int unsigned row_count = ROWS_T;
-  int unsigned column_count = COLS_T;
-  int unsigned pair_count = PAIRS_T;
+  int unsigned row_count = ROWS_PER_TILE;
+  int unsigned column_count = COLS_PER_TILE;
+  int unsigned pair_count = PAIRS_PER_TILE;
   int unsigned element_count = ELEMENTS;
   int unsigned pass_limit = MAX_PASSES;
 
@@ -150,6 +155,8 @@ module gemm_tile_tb;
   bit pass_required [MAX_PASSES];
   bit [ELEMENTS-1:0] pass_checked [MAX_PASSES];
   bit [31:0] expected [MAX_PASSES][ELEMENTS];
+  bit [ELEMENTS-1:0] reached_high [MAX_PASSES];
+  bit [ELEMENTS-1:0] reached_low [MAX_PASSES];
 
   function automatic bit [7:0] random_operand(bit [31:0] h);
     if (h[31:30] == 2'b00)
@@ -158,44 +165,45 @@ module gemm_tile_tb;
   endfunction
 
   function automatic bit [7:0] act_operand(int pass, int row, int index);
-    bit late;
-    if (pass_kind[pass] == KIND_SATURATE) begin
-      late = index >= pass_depth[pass] - SATURATE_TAIL;
-      case (row)
-        0: return 8'h80;
-        1: return 8'h7f;
-        2: return late ? 8'h7f : 8'h80;
-        default: return late ? 8'h80 : 8'h7f;
-      endcase
-    end
-    return random_operand(hash(pass_seed[pass], 1, row, index));
+    bit [31:0] h;
+    bit prefix;
+    bit tail;
+    h = hash(pass_seed[pass], 1, row, index);
+    if (pass_kind[pass] == KIND_RANDOM)
+      return random_operand(h);
+    prefix = index < SATURATE_PREFIX;
+    tail = index >= pass_depth[pass] - SATURATE_TAIL;
+    case (row)
+      0: return 8'h80;
+      1: return prefix ? h[15:8] : 8'h80;
+      2: return tail ? 8'h7f : 8'h80;
+      default: return tail ? 8'h7f : prefix ? h[15:8] : 8'h80;
+    endcase
   endfunction
 
   function automatic bit [7:0] wgt_operand(int pass, int index, int column);
     bit [31:0] h;
+    bit [7:0] weight;
     h = hash(pass_seed[pass], 2, column, index);
-    if (pass_kind[pass] == KIND_SATURATE) begin
-      case (column)
-        0: return 8'h80;
-        1: return index < 64 ? h[15:8] : 8'h80;
-        2: return 8'h7f;
-        3: return 8'h81;
-        4: return index[0] ? 8'h80 : 8'h81;
-        5: return 8'h7f;
-        6: return 8'h81;
-        default: return {{4{h[3]}}, h[3:0]};
-      endcase
-    end
-    return random_operand(h);
+    if (pass_kind[pass] == KIND_RANDOM)
+      return random_operand(h);
+    if (column >= COLS_PER_TILE / 2 && index < SATURATE_PREFIX)
+      weight = h[15:8];
+    else
+      weight = column % 2 == 0 ? 8'h80 : 8'h7f;
+    return pass_kind[pass] == KIND_SATURATE_FLIPPED ? ~weight : weight;
   endfunction
 
   // expected accumulators of one pass, straight from its operands
   task automatic compute_expected(int pass);
-    bit [7:0] activation [ROWS_T];
-    bit [7:0] weight [COLS_T];
+    bit [7:0] activation [ROWS_PER_TILE];
+    bit [7:0] weight [COLS_PER_TILE];
     bit [31:0] sum [ELEMENTS];
+    bit [31:0] wrapped;
     bit [15:0] product;
     int unsigned element;
+    reached_high[pass] = '0;
+    reached_low[pass] = '0;
     for (int unsigned index = 0; index < pass_depth[pass]; index++) begin
       for (int unsigned row = 0; row < row_count; row++)
         activation[row] = act_operand(pass, row, index);
@@ -205,7 +213,16 @@ module gemm_tile_tb;
       for (int unsigned row = 0; row < row_count; row++)
         for (int unsigned column = 0; column < column_count; column++) begin
           product = multiply(activation[row], weight[column]);
-          sum[element] = index == 0 ? widen(product) : saturating_add(sum[element], product);
+          if (index == 0)
+            sum[element] = widen(product);
+          else begin
+            wrapped = sum[element] + widen(product);
+            sum[element] = saturating_add(sum[element], product);
+            if (sum[element] != wrapped) begin
+              reached_high[pass][element] |= !sum[element][31];
+              reached_low[pass][element] |= sum[element][31];
+            end
+          end
           element++;
         end
     end
@@ -213,7 +230,7 @@ module gemm_tile_tb;
       expected[pass][element] = sum[element];
   endtask
 
-  // register model of the tile, element e = row x COLS_T + column
+  // register model of the tile, element e = row x COLS_PER_TILE + column
   // One-bit fields are vectors over the elements, the rest arrays. A field
   // marked unknown is not checked until a known value is loaded into it.
   bit [7:0] act [ELEMENTS];
@@ -249,15 +266,15 @@ module gemm_tile_tb;
   bit model_reset_known;
   bit model_step_q;
   bit model_step_known;
-  bit [PAIRS_T-1:0] model_shift_q;
+  bit [PAIRS_PER_TILE-1:0] model_shift_q;
   bit model_shift_known;
 
-  int act_lane_pass [ROWS_T];
+  int act_lane_pass [ROWS_PER_TILE];
 
   // drain schedule
-  bit [ELEMENTS-1:0] pair_mask [PAIRS_T];
-  int pair_target [PAIRS_T];
-  int pair_shifts [PAIRS_T];
+  bit [ELEMENTS-1:0] pair_mask [PAIRS_PER_TILE];
+  int pair_target [PAIRS_PER_TILE];
+  int pair_shifts [PAIRS_PER_TILE];
 
   // run state
   string test_name;
@@ -329,8 +346,8 @@ module gemm_tile_tb;
 
     for (int unsigned count = element_count; count != 0; count--) begin
       element = count - 1;
-      row = element / COLS_T;
-      column = element % COLS_T;
+      row = element / COLS_PER_TILE;
+      column = element % COLS_PER_TILE;
       pair = column / 2;
 
       // drain register
@@ -359,10 +376,10 @@ module gemm_tile_tb;
           drain_known[element] = 1'b1;
           drain_pass[element] = -1;
         end else begin
-          drain[element] = drain[element - COLS_T];
-          drain_known[element] = drain_known[element - COLS_T];
-          drain_pass[element] = drain_pass[element - COLS_T];
-          drain_row[element] = drain_row[element - COLS_T];
+          drain[element] = drain[element - COLS_PER_TILE];
+          drain_known[element] = drain_known[element - COLS_PER_TILE];
+          drain_pass[element] = drain_pass[element - COLS_PER_TILE];
+          drain_row[element] = drain_row[element - COLS_PER_TILE];
         end
       end
 
@@ -442,8 +459,8 @@ module gemm_tile_tb;
           wgt[element] = wgt_in[DATA_BITS*column +: DATA_BITS];
           wgt_known[element] = 1'b1;
         end else begin
-          wgt[element] = wgt[element - COLS_T];
-          wgt_known[element] = wgt_known[element - COLS_T];
+          wgt[element] = wgt[element - COLS_PER_TILE];
+          wgt_known[element] = wgt_known[element - COLS_PER_TILE];
         end
       end
 
@@ -497,7 +514,7 @@ module gemm_tile_tb;
   task automatic check_outputs();
     int unsigned element;
     for (int unsigned row = 0; row < row_count; row++) begin
-      element = row * COLS_T + COLS_T - 1;
+      element = row * COLS_PER_TILE + COLS_PER_TILE - 1;
       if (act_known[element] && act_out[DATA_BITS*row +: DATA_BITS] !== act[element])
         report_error($sformatf("act_out row %0d is %h, expected %h", row, act_out[DATA_BITS*row +: DATA_BITS],
                                act[element]));
@@ -511,7 +528,7 @@ module gemm_tile_tb;
                                act_first[element], act_last[element]));
     end
     for (int unsigned column = 0; column < column_count; column++) begin
-      element = (ROWS_T - 1) * COLS_T + column;
+      element = (ROWS_PER_TILE - 1) * COLS_PER_TILE + column;
       if (wgt_known[element] && wgt_out[DATA_BITS*column +: DATA_BITS] !== wgt[element])
         report_error($sformatf("wgt_out column %0d is %h, expected %h", column, wgt_out[DATA_BITS*column +: DATA_BITS],
                                wgt[element]));
@@ -521,7 +538,7 @@ module gemm_tile_tb;
                                  drain_out[ACC_BITS*column +: ACC_BITS], drain[element], drain_pass[element],
                                  drain_row[element]));
         else if (drain_pass[element] >= 0)
-          check_result(drain_pass[element], drain_row[element] * COLS_T + column, drain[element]);
+          check_result(drain_pass[element], drain_row[element] * COLS_PER_TILE + column, drain[element]);
       end
     end
   endtask
@@ -580,7 +597,7 @@ module gemm_tile_tb;
 
   // Each lane's products only move forward through the stream, so the
   // search for a lane's pass starts where it last ended.
-  int lane_cursor [ROWS_T + COLS_T];
+  int lane_cursor [ROWS_PER_TILE + COLS_PER_TILE];
 
   function automatic int find_pass(int unsigned lane, int product_index);
     int pass;
@@ -605,7 +622,7 @@ module gemm_tile_tb;
     bit running;
     bit want_step;
     bit effective_step;
-    bit [PAIRS_T-1:0] shift;
+    bit [PAIRS_PER_TILE-1:0] shift;
     bit [ELEMENTS-1:0] pending;
     bit [ELEMENTS-1:0] copying;
     bit copy_now_pair;
@@ -664,7 +681,7 @@ module gemm_tile_tb;
       if (pair_target[pair] >= 0)
         for (int unsigned row = 0; row < row_count; row++)
           for (int unsigned column = 2 * pair; column < 2 * pair + 2; column++)
-            if (drain_pass[row * COLS_T + column] == pair_target[pair])
+            if (drain_pass[row * COLS_PER_TILE + column] == pair_target[pair])
               holds_any = 1'b1;
             else
               holds_all = 1'b0;
@@ -682,7 +699,7 @@ module gemm_tile_tb;
         shift_count++;
         if (pair_shifts[pair] >= 0) begin
           pair_shifts[pair]++;
-          if (pair_shifts[pair] == ROWS_T) begin
+          if (pair_shifts[pair] == ROWS_PER_TILE) begin
             pair_shifts[pair] = -1;
             pair_target[pair] = next_drained(pair_target[pair]);
           end
@@ -718,7 +735,7 @@ module gemm_tile_tb;
       end
       for (int unsigned column = 0; column < column_count; column++) begin
         product_index = transfer - column;
-        pass = find_pass(ROWS_T + column, product_index);
+        pass = find_pass(ROWS_PER_TILE + column, product_index);
         if (pass >= 0)
           wgt_in[DATA_BITS*column +: DATA_BITS] = wgt_operand(pass, product_index - pass_start[pass], column);
       end
@@ -755,8 +772,13 @@ module gemm_tile_tb;
       if (pass_count == MAX_PASSES)
         $fatal(1, "BENCH FAIL: too many passes");
       pass_seed[pass_count] = next_random();
-      pass_kind[pass_count] = number == saturate_at ? KIND_SATURATE : KIND_RANDOM;
       if (number == saturate_at)
+        pass_kind[pass_count] = KIND_SATURATE;
+      else if (saturate_at >= 0 && number == saturate_at + 1)
+        pass_kind[pass_count] = KIND_SATURATE_FLIPPED;
+      else
+        pass_kind[pass_count] = KIND_RANDOM;
+      if (pass_kind[pass_count] != KIND_RANDOM)
         pass_depth[pass_count] = SATURATE_DEPTH;
       else if (chance(short_percent))
         pass_depth[pass_count] = random_range(1, MIN_FOLLOWING_DEPTH - 1);
@@ -774,7 +796,7 @@ module gemm_tile_tb;
       pass_required[pass] = pass_drained[pass];
     end
     transfer = 0;
-    for (int unsigned lane = 0; lane < ROWS_T + COLS_T; lane++)
+    for (int unsigned lane = 0; lane < ROWS_PER_TILE + COLS_PER_TILE; lane++)
       lane_cursor[lane] = stream_first;
     for (int unsigned pair = 0; pair < pair_count; pair++) begin
       pair_target[pair] = next_drained(stream_first - 1);
@@ -820,9 +842,9 @@ module gemm_tile_tb;
 
   initial begin
     // start state of the bench
-    row_count = ROWS_T;
-    column_count = COLS_T;
-    pair_count = PAIRS_T;
+    row_count = ROWS_PER_TILE;
+    column_count = COLS_PER_TILE;
+    pair_count = PAIRS_PER_TILE;
     element_count = ELEMENTS;
     pass_limit = MAX_PASSES;
     if (!$value$plusargs("test=%s", test_name))
@@ -863,8 +885,8 @@ module gemm_tile_tb;
       pair_shifts[pair] = -1;
       pair_mask[pair] = '0;
       for (int unsigned row = 0; row < row_count; row++) begin
-        pair_mask[pair][row * COLS_T + 2 * pair] = 1'b1;
-        pair_mask[pair][row * COLS_T + 2 * pair + 1] = 1'b1;
+        pair_mask[pair][row * COLS_PER_TILE + 2 * pair] = 1'b1;
+        pair_mask[pair][row * COLS_PER_TILE + 2 * pair + 1] = 1'b1;
       end
     end
     for (int unsigned element = 0; element < element_count; element++) begin
@@ -933,11 +955,11 @@ module gemm_tile_tb;
         plan_stream(60, MIN_FOLLOWING_DEPTH, 24, 15, -1, -1);
       end
       "saturate": begin
-        cycle_limit = SATURATE_DEPTH + 2000;
+        cycle_limit = 2 * SATURATE_DEPTH + 2000;
         step_percent = 100;
         drain_percent = 100;
         extra_percent = 100;
-        plan_stream(4, 9, 24, 0, 1, -1);
+        plan_stream(5, 9, 24, 0, 1, -1);
       end
       "reset": begin
         cycle_limit = 20000;
@@ -984,6 +1006,14 @@ module gemm_tile_tb;
       end
     end
 
+    if (test_name == "saturate") begin
+      for (int unsigned pass = 1; pass < pass_count; pass++)
+        if (pass_kind[pass] == KIND_SATURATE_FLIPPED &&
+            ((reached_high[pass - 1] | reached_high[pass]) != '1 || (reached_low[pass - 1] | reached_low[pass]) != '1))
+          report_error($sformatf("bench: passes %0d and %0d take %0d elements to the high limit and %0d to the low one",
+                                 pass - 1, pass, $countones(reached_high[pass - 1] | reached_high[pass]),
+                                 $countones(reached_low[pass - 1] | reached_low[pass])));
+    end
     if (test_name == "workload" && stall_count != 0)
       report_error($sformatf("workload: the array stalled in %0d cycles", stall_count));
     finish_run();
