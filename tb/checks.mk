@@ -24,3 +24,26 @@ equiv: $(EQUIV_NETLIST)
 	EQUIV_BLACKBOXES="$(EQUIV_BLACKBOXES_$(BLOCK))" EQUIV_STAGES=$(BUILD)/synth/stages \
 	EQUIV_DIR=$(CHECKS)/equiv/$(BLOCK) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_THREADS=$(SYNTH_THREADS) \
 	tclsh tools/eqcheck/run.tcl
+
+# scan shift simulation
+# The top's chains run through the tiles, so its netlist goes with the
+# tile's routed netlist.
+SCAN_STAGE ?= 6_final
+SCAN_NETLIST ?= $(CHECKS)/netlists/$(BLOCK)/$(SCAN_STAGE).v
+SCAN_BLOCKS_gemm_top ?= build/gemm_tile/6_final.v
+SCAN_CLOCKS_gemm_tile ?= clk
+SCAN_CLOCKS_gemm_top ?= clk reg_clk
+SCAN_HOLD_gemm_tile ?= scan_en=1
+SCAN_HOLD_gemm_top ?= scan_en=1 scan_mode=1
+SCAN_REPORT_gemm_tile ?= $(BUILD)/reports/scan_chains.tsv
+SCAN_DIR = $(CHECKS)/scan_shift/$(BLOCK)
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	SCAN_TOP=$(BLOCK) SCAN_NETLISTS="$(SCAN_NETLIST) $(SCAN_BLOCKS_$(BLOCK))" SCAN_CLOCKS="$(SCAN_CLOCKS_$(BLOCK))" \
+	SCAN_HOLD="$(SCAN_HOLD_$(BLOCK))" SCAN_REPORT=$(SCAN_REPORT_$(BLOCK)) SCAN_DIR=$(SCAN_DIR) \
+	tclsh signoff/scripts/scan_shift.tcl
+	$(SIM) -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(scan shift|SCAN SHIFT)' $(SCAN_DIR)/sim.log | tail -60; \
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log && [ $$status -eq 0 ] \
+		|| { grep -i -m 10 error $(SCAN_DIR)/sim.log; echo "scan shift FAIL: $(BLOCK), simulator exit $$status"; exit 1; }
