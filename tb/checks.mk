@@ -47,3 +47,15 @@ scan-shift: $(SCAN_NETLIST)
 	grep -E '^(scan shift|SCAN SHIFT)' $(SCAN_DIR)/sim.log | tail -60; \
 	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log && [ $$status -eq 0 ] \
 		|| { grep -i -m 10 error $(SCAN_DIR)/sim.log; echo "scan shift FAIL: $(BLOCK), simulator exit $$status"; exit 1; }
+
+# four-state reset check
+XCHECK_DIR = $(CHECKS)/xcheck/$(BLOCK)
+
+.PHONY: xcheck
+xcheck:
+	XCHECK_RTL="$(RTL_FILES)" XCHECK_BENCH=tb/xcheck/$(BLOCK)_xcheck.sv XCHECK_DIR=$(XCHECK_DIR) \
+	tclsh signoff/scripts/xcheck.tcl
+	$(SIM) -f $(XCHECK_DIR)/files.f --top $(BLOCK)_xcheck > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+	grep -E '^(xcheck|XCHECK)' $(XCHECK_DIR)/sim.log | tail -20; \
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log && [ $$status -eq 0 ] \
+		|| { grep -i -m 10 error $(XCHECK_DIR)/sim.log; echo "xcheck FAIL: $(BLOCK), simulator exit $$status"; exit 1; }
