@@ -4,3 +4,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 003,gemm_tile,cts,25.8,0.0,10.0,,,3114.1,60.4,20508,before e3b0f0f,hold split between outputs and inputs; 953 hold buffers
 004,gemm_tile,final,61.2,0.0,2.5,0,0,3075.4,59.6,20204,before e3b0f0f,delay cells for hold and a 5 ps hold margin; 351 and 312 hold buffers; first GDS
 005,gemm_tile,final,60.2,0.0,4.4,0,0,3096.4,60.0,20858,0ed94ca,whole flow by make; sign-off setup 36.6 ps and hold 4.6 ps
+006,gemm_tile,final,60.2,0.0,8.1,0,0,3112.8,60.3,21141,b970f52,hold round on extracted wires (283 delay cells); sign-off setup 36.6 ps and hold 9.4 ps; IR drop 0.33%
