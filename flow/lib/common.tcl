@@ -75,6 +75,24 @@ proc save_stage {name} {
     puts "flow: saved $name after [expr {[clock seconds] - $::stage_start}] s"
 }
 
+# rules that stop a stage: no unconstrained endpoint, every supply pin on
+# its net and each supply net joined up
+proc check_layout_rules {} {
+    with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
+    if {[regexp {(\d+) unconstrained endpoints?} $text -> count] && $count > 0} {
+        puts $text
+        error "$count unconstrained endpoints"
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} { error "$open supply pins on no net" }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
 # reports
 proc report_stage {name {parasitics placement}} {
     global build setup

@@ -8,6 +8,7 @@ load_stage 5_route
 filler_placement $kit(fill)
 global_connect
 check_placement
+check_layout_rules
 
 # timing on extracted wires at each corner
 extract_parasitics -ext_model_file $kit(rc_rules)

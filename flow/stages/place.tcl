@@ -20,6 +20,7 @@ run_hook place
 detailed_placement
 improve_placement
 check_placement
+check_layout_rules
 
 estimate_parasitics -placement
 report_stage 3_place
