@@ -34,29 +34,33 @@ module gemm_registers (
   input  logic [31:0] gb_rdata
 );
 
-  // register map, in words
-  localparam logic [3:0] CONTROL = 4'h0;
-  localparam logic [3:0] STATUS = 4'h1;
-  localparam logic [3:0] K = 4'h2;
-  localparam logic [3:0] WIDTH = 4'h3;
-  localparam logic [3:0] SHIFT = 4'h4;
-  localparam logic [3:0] EPS = 4'h5;
-  localparam logic [3:0] BLOCKS = 4'h6;
-  localparam logic [3:0] STEPS = 4'h8;
-  localparam logic [3:0] RESULTS = 4'h9;
-  localparam logic [3:0] STALLS = 4'hA;
+  // decoded register selects
+  localparam int CONTROL = 0;
+  localparam int STATUS = 1;
+  localparam int K = 2;
+  localparam int WIDTH = 3;
+  localparam int SHIFT = 4;
+  localparam int EPS = 5;
+  localparam int BLOCKS = 6;
+  localparam int STEPS = 7;
+  localparam int RESULTS = 8;
+  localparam int STALLS = 9;
+  localparam int SELECTS = 10;
 
   localparam logic [17:0] K_MIN = 18'd17;
-  localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
 
   logic        register_select;
   logic        window_select;
-  logic [3:0]  register_index;
-  logic        register_write;
-  logic        window_access;
+  logic [SELECTS-1:0] register_decode;
 
+  // decoded command
+  logic        command_valid;
+  logic        command_write;
+  logic        command_window;
+  logic [SELECTS-1:0] command_register;
+
+  logic        register_write;
   logic        control_write;
-  logic        k_write;
   logic        k_refuse;
   logic        start_accept;
   logic        stream_begin;
@@ -73,19 +77,56 @@ module gemm_registers (
   logic [31:0] steps;
   logic [31:0] results;
   logic [31:0] stalls;
+  logic [32:0] steps_next;
+  logic [32:0] results_next;
+  logic [32:0] stalls_next;
 
   logic [31:0] read_value;
 
   // address decode
-  // Every address bit is decoded, so that no register appears twice.
+  // Every address bit is decoded, so that no register appears twice. The
+  // decode takes a cycle of its own to keep it apart from the read select.
+  // The register port holds cmd_write, cmd_addr and cmd_wdata from cmd_valid
+  // until cmd_done, so they are used again in the cycle after the decode.
   assign register_select = cmd_addr[31:6] == 26'd0;
   assign window_select = cmd_addr[31:11] == 21'd2;
-  assign register_index = cmd_addr[5:2];
-  assign register_write = cmd_valid && cmd_write && register_select;
-  assign window_access = cmd_valid && window_select;
 
-  assign control_write = register_write && register_index == CONTROL;
-  assign k_write = register_write && register_index == K;
+  // register map, by word address
+  always_comb begin
+    register_decode = '0;
+    case (cmd_addr[5:2])
+      4'h0: register_decode[CONTROL] = register_select;
+      4'h1: register_decode[STATUS] = register_select;
+      4'h2: register_decode[K] = register_select;
+      4'h3: register_decode[WIDTH] = register_select;
+      4'h4: register_decode[SHIFT] = register_select;
+      4'h5: register_decode[EPS] = register_select;
+      4'h6: register_decode[BLOCKS] = register_select;
+      4'h8: register_decode[STEPS] = register_select;
+      4'h9: register_decode[RESULTS] = register_select;
+      4'hA: register_decode[STALLS] = register_select;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      command_write <= cmd_write;
+      command_window <= window_select;
+      command_register <= register_decode;
+    end
+  end
+
+  assign register_write = command_valid && command_write;
+  assign control_write = register_write && command_register[CONTROL];
 
   // The refusal looks at the bits that would be kept, so that K never holds a
   // depth at which the array deadlocks, whatever the upper bits are.
@@ -104,18 +145,21 @@ module gemm_registers (
       eps_value <= 16'd0;
       block_count <= 16'd1;
     end else if (register_write) begin
-      case (register_index)
-        K: begin
-          if (!k_refuse) begin
-            k_value <= cmd_wdata[17:0];
-          end
-        end
-        WIDTH: width_code <= cmd_wdata[1:0];
-        SHIFT: shift_amount <= cmd_wdata[4:0];
-        EPS: eps_value <= cmd_wdata[15:0];
-        BLOCKS: block_count <= cmd_wdata[15:0];
-        default: ;
-      endcase
+      if (command_register[K] && !k_refuse) begin
+        k_value <= cmd_wdata[17:0];
+      end
+      if (command_register[WIDTH]) begin
+        width_code <= cmd_wdata[1:0];
+      end
+      if (command_register[SHIFT]) begin
+        shift_amount <= cmd_wdata[4:0];
+      end
+      if (command_register[EPS]) begin
+        eps_value <= cmd_wdata[15:0];
+      end
+      if (command_register[BLOCKS]) begin
+        block_count <= cmd_wdata[15:0];
+      end
     end
   end
 
@@ -164,19 +208,24 @@ module gemm_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       k_refused <= 1'b0;
-    end else if (k_write) begin
+    end else if (register_write && command_register[K]) begin
       k_refused <= k_refuse;
     end
   end
 
-  // activity counters, saturating
+  // activity counters
+  // The carry out of each increment marks a full counter, which then stops.
+  assign steps_next = {1'b0, steps} + 33'd1;
+  assign results_next = {1'b0, results} + 33'd1;
+  assign stalls_next = {1'b0, stalls} + 33'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       steps <= 32'd0;
     end else if (start_accept) begin
       steps <= 32'd0;
-    end else if (step_taken && steps != COUNT_MAX) begin
-      steps <= steps + 32'd1;
+    end else if (step_taken && !steps_next[32]) begin
+      steps <= steps_next[31:0];
     end
   end
 
@@ -185,8 +234,8 @@ module gemm_registers (
       results <= 32'd0;
     end else if (start_accept) begin
       results <= 32'd0;
-    end else if (res_transfer && results != COUNT_MAX) begin
-      results <= results + 32'd1;
+    end else if (res_transfer && !results_next[32]) begin
+      results <= results_next[31:0];
     end
   end
 
@@ -195,61 +244,71 @@ module gemm_registers (
       stalls <= 32'd0;
     end else if (start_accept) begin
       stalls <= 32'd0;
-    end else if (busy && !step_taken && stalls != COUNT_MAX) begin
-      stalls <= stalls + 32'd1;
+    end else if (busy && !step_taken && !stalls_next[32]) begin
+      stalls <= stalls_next[31:0];
     end
   end
 
   // read data
   always_comb begin
     read_value = 32'd0;
-    if (register_select) begin
-      case (register_index)
-        STATUS: read_value = {29'd0, k_refused, done, busy};
-        K: read_value = {14'd0, k_value};
-        WIDTH: read_value = {30'd0, width_code};
-        SHIFT: read_value = {27'd0, shift_amount};
-        EPS: read_value = {16'd0, eps_value};
-        BLOCKS: read_value = {16'd0, block_count};
-        STEPS: read_value = steps;
-        RESULTS: read_value = results;
-        STALLS: read_value = stalls;
-        default: read_value = 32'd0;
-      endcase
+    if (command_register[STATUS]) begin
+      read_value = {29'd0, k_refused, done, busy};
+    end
+    if (command_register[K]) begin
+      read_value = {14'd0, k_value};
+    end
+    if (command_register[WIDTH]) begin
+      read_value = {30'd0, width_code};
+    end
+    if (command_register[SHIFT]) begin
+      read_value = {27'd0, shift_amount};
+    end
+    if (command_register[EPS]) begin
+      read_value = {16'd0, eps_value};
+    end
+    if (command_register[BLOCKS]) begin
+      read_value = {16'd0, block_count};
+    end
+    if (command_register[STEPS]) begin
+      read_value = steps;
+    end
+    if (command_register[RESULTS]) begin
+      read_value = results;
+    end
+    if (command_register[STALLS]) begin
+      read_value = stalls;
     end
   end
 
   // gamma and beta window
-  // The normalize unit answers when its SRAM is free, so the column and data
-  // are held until the next window access and the command completes on gb_done.
+  // The normalize unit answers when its SRAM is free. gb_write, gb_column and
+  // gb_wdata come from the register port's holding registers and stay
+  // unchanged until gb_done.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gb_req <= 1'b0;
     end else begin
-      gb_req <= window_access;
+      gb_req <= command_valid && command_window;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_access) begin
-      gb_write <= cmd_write;
-      gb_column <= cmd_addr[10:2];
-      gb_wdata <= cmd_wdata;
-    end
-  end
+  assign gb_write = cmd_write;
+  assign gb_column = cmd_addr[10:2];
+  assign gb_wdata = cmd_wdata;
 
   // command completion
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_done <= 1'b0;
     end else begin
-      cmd_done <= (cmd_valid && !window_select) || gb_done;
+      cmd_done <= (command_valid && !command_window) || gb_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cmd_valid && !window_select) begin
-      cmd_rdata <= cmd_write ? 32'd0 : read_value;
+    if (command_valid && !command_window) begin
+      cmd_rdata <= command_write ? 32'd0 : read_value;
     end else if (gb_done) begin
       cmd_rdata <= gb_rdata;
     end
