@@ -204,7 +204,9 @@ Address    Name         Access  Fields
 CONTROL.start starts a stream when the block is idle (STATUS.busy = 0) and
 BLOCKS is not 0. It clears STATUS.done, STATUS.k_refused is left as it is, and
 the counters restart from 0. A start while busy is ignored. A start with
-BLOCKS = 0 sets STATUS.done at once and takes no transfer.
+BLOCKS = 0 restarts the counters from 0, sets STATUS.done at once and takes no
+transfer. A write with both start and stop set is a start when the block is
+idle and a stop when it is busy.
 
 CONTROL.stop, while busy, ends the stream after the row block that is being
 transferred: the stream then has (the row blocks begun) x W / 32 passes and
@@ -212,13 +214,13 @@ its transfer count follows from that, with the 31 trailing transfers. A stop
 while idle does nothing.
 
 STATUS.busy is 1 from a start until the last result of the stream has been
-transferred, and STATUS.done is then set. A write of K below 17 is refused:
-K keeps its value and STATUS.k_refused is set until the next accepted K
-write. A write of K above 262,143 keeps bits 17:0.
+transferred, and STATUS.done is then set. A K write stores bits 17:0 of the
+data. If they are below 17 the write is refused: K keeps its value and
+STATUS.k_refused is set until the next accepted K write.
 
 STEPS counts the cycles in which the array advanced, RESULTS the result
-transfers, and STALLS the cycles between start and the last result in which
-the array did not advance. All three stop at 2^32 - 1.
+transfers, and STALLS the cycles of clk in which STATUS.busy is 1 and the
+array did not advance. All three stop at 2^32 - 1.
 
 A GAMMA_BETA write changes one column's gamma and beta. Writes and reads of
 GAMMA_BETA during a stream complete normally, and whether results of that
@@ -236,8 +238,10 @@ The register port is a four-phase handshake in the reg_clk domain:
 3. The host drops reg_req.
 4. The block drops reg_ack. The host may raise reg_req again after that.
 
-An access takes about 3 reg_clk cycles and 6 clk cycles each way. A new
-request must not be raised while reg_ack is still 1.
+With the nominal clocks reg_ack rises at the fifth rising edge of reg_clk
+after the edge that samples reg_req (later for GAMMA_BETA, which waits for
+the gamma and beta memory), and falls at the edge after the one that samples
+reg_req low. A new request must not be raised while reg_ack is still 1.
 
 Resets
 ------
@@ -249,14 +253,18 @@ and reg_rst_n for at least 4 cycles of reg_clk, with both clocks running.
 After either reset is released, the first request or transfer may follow in
 the next cycle.
 
-While the compute domain is in reset, act_ready, wgt_ready and res_valid are
-0, and no register access is performed. A compute reset ends any stream and
+From the first rising edge of clk after rst_n is asserted until the reset
+ends, act_ready, wgt_ready and res_valid are 0, and no register access is performed. A compute reset ends any stream and
 discards its operands and results, and the registers return to their reset
 values. The GAMMA_BETA window is held in an SRAM: a reset does not change
 it, and its contents are undefined after power-up until each word is
 written.
 
-While the register domain is in reset, reg_ack is 0.
+reg_ack is 0 from the first rising edge of reg_clk after reg_rst_n is
+asserted until the reset ends.
+
+At power-up both resets must be asserted, and rst_n must not be released
+before reg_rst_n has been asserted for 2 cycles of reg_clk.
 
 A reset of one domain alone has these outcomes for a register access:
 
@@ -265,7 +273,9 @@ Phase when the reset is asserted                Outcome
 ==============================================  ===============================================
 rst_n, before the access is performed           The access is performed once the compute reset
                                                 ends, on the reset register values, and then
-                                                acknowledged.
+                                                acknowledged. A GAMMA_BETA write may already
+                                                have reached the memory before the reset; it
+                                                is then written again with the same value.
 rst_n, after the access is performed            The access completes normally. A read returns
                                                 the data read before the reset.
 reg_rst_n, before reg_req is seen               The access is lost and nothing is performed.
@@ -276,6 +286,5 @@ reg_rst_n, while reg_ack is 1                   The access was performed. The ho
                                                 fall with the reset.
 ==============================================  ===============================================
 
-After a register-domain reset the host must wait 10 cycles of clk before
-its next request, so that the compute domain has finished the abandoned
-handshake.
+After a register-domain reset the host may raise its next request in the
+first cycle after the reset ends.
