@@ -113,7 +113,7 @@ proc place_group {names x} {
         place_macro -macro_name $first -location [list $x $margin] -orientation MY -exact
         set x [snap_up [expr {$x + $sram_width + $sram_channel}] $grid]
         place_macro -macro_name $second -location [list $x $margin] -orientation R0 -exact
-        set x [snap_up [expr {$x + $sram_width}] $grid]
+        set x [snap_up [expr {$x + $sram_width + 0.1}] $grid]
     }
     return $x
 }
@@ -123,7 +123,9 @@ set west_group_end [place_group [lrange $buffers 0 3] $west_group_x]
 set core_end [expr {$margin + $core_width}]
 set east_group_x [expr {floor(($core_end - $group_width - 4 * $grid) / $grid) * $grid}]
 place_group [lrange $buffers 4 7] $east_group_x
-set affine_x [expr {floor(($east_group_x - $affine_width) / $grid) * $grid}]
+# Neighbouring SRAMs stay at least 0.1 um apart, as their obstructions
+# would otherwise break the metal spacing rules between them.
+set affine_x [expr {floor(($east_group_x - $affine_width - 0.1) / $grid) * $grid}]
 place_macro -macro_name [lindex $affine 0] -location [list $affine_x $margin] -orientation R0 -exact
 set logic_centre [expr {($west_group_end + $affine_x) / 2}]
 
