@@ -40,8 +40,8 @@ set setup(m5_width) 0.120
 set setup(m5_pitch) 2.16
 set setup(m7_width) 0.160
 set setup(m7_pitch) 7.776
-set setup(m8_width) 1.6
-set setup(m9_width) 1.6
+set setup(m8_width) 2.0
+set setup(m9_width) 2.0
 set setup(m9_pitch) 7.776
 set setup(bump_pitch) 40.0
 set setup(bump_pad) 16.0
@@ -71,6 +71,7 @@ set setup(trunk_step) 200.0
 set setup(delay_buffer) BUFx4_ASAP7_75t_L
 set setup(balance_tolerance) 10.0
 set setup(early_gate_sinks) 64
+set setup(lift_limit) 12
 set setup(clock_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set setup(clock_root) BUFx12_ASAP7_75t_L
 set setup(max_skew) 40
