@@ -135,7 +135,16 @@ proc tree_path {prefix master points step input} {
 
 # clock loads
 # The tiles go on the H-tree, the SRAMs wait until the leaf trees stand,
-# and every other sink joins the branch of its region.
+# and every other sink joins the branch of its region. Clock gates with few
+# registers behind them form a branch of their own in each region: at a
+# leaf of the region's tree they would clock their registers a gate and a
+# buffer late.
+proc small_gate {inst} {
+    global setup
+    set gated [[$inst findITerm GCLK] getNet]
+    expr {$gated ne "NULL" && [$gated getITermCount] - 1 <= $setup(early_gate_sinks)}
+}
+
 set clock_net [[$layout findBTerm clk] getNet]
 set tile_pins {}
 set sram_pins {}
@@ -156,16 +165,18 @@ foreach iterm [$clock_net getITerms] {
     set x [expr {($xl + $xh) / 2}]
     set y [expr {($yl + $yh) / 2}]
     if {$y < [lindex $array_box 1]} {
-        dict lappend region_pins south $iterm
+        set region south
     } elseif {$x < [lindex $array_box 0]} {
-        dict lappend region_pins west $iterm
+        set region west
     } elseif {$y > $row_middle(0)} {
-        dict lappend region_pins north $iterm
+        set region north
     } elseif {$y < $row_middle(3)} {
-        dict lappend region_pins south $iterm
+        set region south
     } else {
-        dict lappend region_pins west $iterm
+        set region west
     }
+    if {[string match ICG* [$master getName]] && [small_gate $inst]} { append region _gates }
+    dict lappend region_pins $region $iterm
 }
 if {[dict size $tile_pins] != 16} { error "expected 16 tile clock pins on clk, found [dict size $tile_pins]" }
 dict for {region pins} $region_pins { puts "clock: [llength $pins] sinks in the $region region" }
@@ -226,7 +237,8 @@ set region_points [dict create \
 set tap_nets {}
 dict for {region pins} $region_pins {
     if {![llength $pins]} { continue }
-    set tap [tree_path clk_${region} $setup(tree_buffer) [dict get $region_points $region] $setup(trunk_step) $region_root]
+    set points [dict get $region_points [lindex [split $region _] 0]]
+    set tap [tree_path clk_${region} $setup(tree_buffer) $points $setup(trunk_step) $region_root]
     foreach iterm $pins { $iterm connect $tap }
     dict set tap_nets $region $tap
 }
@@ -240,7 +252,8 @@ foreach name $tree_nets { assign_ndr -ndr clock_trunk -net $name }
 # Each clock gate output gets its own leaf tree. A gate with many registers
 # behind it would add its whole subtree after a leaf of the region's tree,
 # so it takes its clock from the region tap's input, one buffer ahead of the
-# tap, and its subtree grows beside the region's.
+# tap, and its subtree grows beside the region's. The gates' own branches
+# are left as they are.
 set gated_nets {}
 dict for {region tap} $tap_nets {
     set tap_input [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
@@ -250,7 +263,7 @@ dict for {region tap} $tap_nets {
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated eq "NULL"} { continue }
         lappend gated_nets [$gated getName]
-        if {[$gated getITermCount] > $setup(early_gate_sinks)} {
+        if {![string match *_gates $region] && [$gated getITermCount] - 1 > $setup(early_gate_sinks)} {
             $iterm disconnect
             $iterm connect $tap_input
             puts "clock: [$inst getName] with [expr {[$gated getITermCount] - 1}] registers ahead of the $region tap"
@@ -262,7 +275,7 @@ dict for {region tap} $tap_nets {
 set leaf_nets [lmap net [dict values $tap_nets] { $net getName }]
 lappend leaf_nets {*}$gated_nets [[[$layout findBTerm reg_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $setup(clock_buffers) -root_buf $setup(clock_root) \
-    -sink_clustering_enable
+    -max_skew $setup(max_skew)
 
 # SRAM clocks
 # Each SRAM takes its clock from the leaf buffer of the south region nearest
@@ -372,31 +385,6 @@ proc delay_chain {region count} {
     $first connect $net
 }
 
-# small clock gates
-# A gate left at a leaf of the region's tree clocks its registers one gate
-# and one subtree later than the region's own. Where that lag exceeds half a
-# buffer, the gate moves up one level of the region's tree.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach region [dict keys $tap_nets] {
-    set region_mean [mean_late_arrival [region_registers [dict get $region_pins $region]]]
-    set lifted 0
-    foreach iterm [dict get $region_pins $region] {
-        set inst [$iterm getInst]
-        if {![string match ICG* [[$inst getMaster] getName]]} { continue }
-        set leaf [$iterm getNet]
-        set driver [$leaf getFirstOutput]
-        if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} { continue }
-        set registers [gated_registers [[$inst findITerm GCLK] getNet]]
-        if {![llength $registers]} { continue }
-        if {[mean_late_arrival $registers] - $region_mean < $setup(balance_tolerance)} { continue }
-        $iterm disconnect
-        $iterm connect [[[$driver getInst] findITerm A] getNet]
-        incr lifted
-    }
-    puts "clock: $lifted clock gates of the $region region moved up one level"
-}
-
 # balance
 # The top's registers should see the latency of the tiles' registers: the
 # mean arrival at the tile clock pins plus the tile's own tree, which its
@@ -413,7 +401,12 @@ puts [format "clock: tile pins %.1f ps, tile registers %.1f ps" $pin_arrival $ta
 
 dict for {region pins} $region_pins {
     if {![llength $pins]} { continue }
-    set registers [region_registers $pins]
+    if {[string match *_gates $region]} {
+        set registers {}
+        foreach iterm $pins { lappend registers {*}[gated_registers [[[$iterm getInst] findITerm GCLK] getNet]] }
+    } else {
+        set registers [region_registers $pins]
+    }
     set before [mean_late_arrival $registers]
     set lag [expr {$target - $before}]
     if {$lag < $setup(balance_tolerance)} {
