@@ -59,3 +59,72 @@ xcheck:
 	grep -E '^(xcheck|XCHECK)' $(XCHECK_DIR)/sim.log | tail -20; \
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log && [ $$status -eq 0 ] \
 		|| { grep -i -m 10 error $(XCHECK_DIR)/sim.log; echo "xcheck FAIL: $(BLOCK), simulator exit $$status"; exit 1; }
+
+# continuous integration
+# Each step runs in a make of its own with its log in CI_DIR, so that one
+# failure does not hide the steps after it. A step that can't run fails.
+CI_DIR = $(CHECKS)/ci
+CI_STEP_SECONDS ?= 2400
+CI_STEPS = signoff-tile signoff-top place-tile equiv-tile early-tile synth-top early-top \
+	layout-tile scan-shift-tile xcheck-tile xcheck-top
+CI_LAYOUT_CHECKS = pins scan_chains vt_share
+SIGNOFF_CI = signoff run -j $(PNR_THREADS)
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR); failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if timeout $(CI_STEP_SECONDS) $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+			verdict=PASS; \
+		else \
+			verdict=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		echo "ci: $$verdict $$step ($$(($$(date +%s) - start)) s)"; \
+		if [ $$verdict = FAIL ]; then tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+ci-signoff-tile:
+	$(SIGNOFF_CI) signoff/gemm_tile.toml --only lock,design,bench --out $(CI_DIR)/signoff/gemm_tile
+
+ci-signoff-top:
+	$(SIGNOFF_CI) signoff/gemm_top.toml --only lock,design,bench --out $(CI_DIR)/signoff/gemm_top
+
+ci-place-tile:
+	$(MAKE) place BLOCK=gemm_tile
+
+ci-equiv-tile:
+	$(MAKE) equiv BLOCK=gemm_tile EQUIV_STAGE=3_place
+
+ci-early-tile:
+	$(MAKE) place BLOCK=gemm_tile
+	$(SIGNOFF_CI) signoff/gemm_tile.toml --early build/gemm_tile/3_place.def --out $(CI_DIR)/signoff/gemm_tile.early
+
+ci-synth-top:
+	$(MAKE) synth BLOCK=gemm_top
+
+ci-early-top:
+	$(MAKE) synth BLOCK=gemm_top
+	$(SIGNOFF_CI) signoff/gemm_top.toml --early build/gemm_top/1_synth.v --out $(CI_DIR)/signoff/gemm_top.early
+
+# the floorplan and scan targets that a placed tile can be held to
+ci-layout-tile:
+	$(MAKE) place BLOCK=gemm_tile
+	@mkdir -p $(CI_DIR)
+	for check in $(CI_LAYOUT_CHECKS); do \
+		LEVEL=gemm_tile LAYOUT_DEF=build/gemm_tile/3_place.def $(PNR) signoff/scripts/$$check.tcl \
+			> $(CI_DIR)/check_$$check.log 2>&1; status=$$?; \
+		grep '^CHECK' $(CI_DIR)/check_$$check.log; \
+		grep -q "^CHECK $$check PASS" $(CI_DIR)/check_$$check.log && [ $$status -eq 0 ] \
+			|| { tail -5 $(CI_DIR)/check_$$check.log; exit 1; }; \
+	done
+
+ci-scan-shift-tile:
+	$(MAKE) scan-shift BLOCK=gemm_tile SCAN_STAGE=3_place
+
+ci-xcheck-tile:
+	$(MAKE) xcheck BLOCK=gemm_tile
+
+ci-xcheck-top:
+	$(MAKE) xcheck BLOCK=gemm_top
