@@ -111,6 +111,7 @@ pictures: $(BUILD)/3_place.png $(BUILD)/6_final.png
 # hand-off views
 # Each Liberty view is written in a session of its own, with one corner loaded.
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 VIEWS = $(BUILD)/views
 
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb
@@ -119,6 +120,12 @@ $(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb
 $(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb
 	VIEW_CORNER=$* VIEW_LIB=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*.log 2>&1
 
+$(VIEWS)/$(BLOCK).spef: $(BUILD)/6_final.odb
+	VIEW_CORNER=SS VIEW_SPEF=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_spef.log 2>&1
+
+$(VIEWS)/$(BLOCK)_%.sdc: $(BUILD)/6_final.odb
+	VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*_sdc.log 2>&1
+
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(BLOCK).gds
@@ -126,7 +133,7 @@ $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v: $(BUILD)/6_final.odb
 
 .PHONY: views
 views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib) \
-	$(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v
+	$(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode).sdc)
 
 # early abstract from the floorplan, for the top's first floorplan
 .PHONY: early-abstract
@@ -178,7 +185,7 @@ versions:
 help:
 	@echo "make STAGE BLOCK=LEVEL     STAGE: synth floorplan place cts route final, LEVEL: $(LEVELS)"
 	@echo "make LEVEL-STAGE           the same"
-	@echo "make views BLOCK=LEVEL     LEF, Liberty at $(VIEW_CORNERS), GDS and netlist"
+	@echo "make views BLOCK=LEVEL     LEF, Liberty at $(VIEW_CORNERS), GDS, netlist, SPEF and SDC"
 	@echo "make signoff               every level to GDS, its views and checks, then sign-off"
 	@echo "make test                  the testbenches"
 
