@@ -143,8 +143,8 @@ early-abstract: $(BUILD)/2_floorplan.odb
 
 # sign-off
 SIGNOFF_OUT = $(BUILD)/so_quick
-OWN_CHECKS_gemm_tile = utilization pins layers clock_tree vt_share scan_chains
-PLACED_CHECKS_gemm_tile = pins layers scan_chains
+OWN_CHECKS_gemm_tile = utilization pins layers clock_tree vt_share scan_chains element_grid
+PLACED_CHECKS_gemm_tile = pins layers scan_chains element_grid
 
 .PHONY: signoff signoff-level signoff-quick early checks checks-placed
 signoff:

@@ -30,8 +30,9 @@ paths inside the tile, which flat timing at the top can read a few ps worse.
 It is open whether the 5 ps margin is enough there; the top's flat timing
 will tell.
 
-The project's own checks passed on this layout, and each was run once on a
-bad input, where it failed:
+The project's own checks passed on this layout (the element grid check, added
+with run 006, holds 97.5% of the worst element's cells in its own grid cell),
+and each was run once on a bad input, where it failed:
 
 ==============  ==========================================  =========================================
 Check           Bad input                                   Result
@@ -42,6 +43,7 @@ layers          one signal wire moved from M5 to M7         FAIL routed on M7
 clock_tree      the placed DEF, without a tree              FAIL insertion delay of 716 ps at slow
 vt_share        every LVT cell renamed to SLVT              FAIL flops or clock buffers in SLVT
 scan_chains     the floorplan, before stitching             FAIL chain 0 ends after 0 flops
+element_grid    the floorplan, before placement             FAIL 0.0% of an element in its grid cell
 ==============  ==========================================  =========================================
 
 The picture ``005-tile-final.png`` shows the routed tile without its signal
