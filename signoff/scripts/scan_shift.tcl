@@ -71,8 +71,12 @@ proc read_netlist {file} {
         }
         if {[regexp {^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$} $statement -> cell name connections]} {
             set pins {}
-            foreach {match pin expression} [regexp -all -inline \
-                    {\.\s*(\\\S+|\w+)\s*\(\s*(\{[^\}]*\}|\\\S+\s*(?:\[[0-9]+\])?|[^()\s]*)\s*\)} $connections] {
+            set matches [regexp -all -inline \
+                {\.\s*(\\\S+|\w+)\s*\(\s*(\{(?:[^{}]|\{[^{}]*\})*\}|\\\S+\s*(?:\[[0-9]+\])?|[^()\s]*)\s*\)} $connections]
+            if {[llength $matches] != 3 * [llength [regexp -all -inline {(?:^|,)\s*\.} $connections]]} {
+                fail "unread connection of $name in $module"
+            }
+            foreach {match pin expression} $matches {
                 dict set pins [net_key $pin] $expression
             }
             lappend instances($module) [list $cell [net_key $name] $pins]
@@ -87,12 +91,21 @@ proc expression_bits {module expression} {
     global widths
     set expression [string trim $expression]
     if {$expression eq ""} { return {} }
+    if {[regexp {^\{\s*([0-9]+)\s*\{(.*)\}\s*\}$} $expression -> count inner]} {
+        set bits {}
+        set part [expression_bits $module "\{$inner\}"]
+        for {set copy 0} {$copy < $count} {incr copy} { lappend bits {*}$part }
+        return $bits
+    }
     if {[string index $expression 0] eq "\{"} {
         set bits {}
         foreach part [split [string range $expression 1 end-1] ,] {
             lappend bits {*}[expression_bits $module $part]
         }
         return $bits
+    }
+    if {[regexp {^([0-9]+)'[bdhBDH]} $expression -> width]} {
+        return [lrepeat $width constant]
     }
     set key [net_key $expression]
     if {[regexp {^(.*)\[([0-9]+):([0-9]+)\]$} $key -> name msb lsb]} {
@@ -142,6 +155,7 @@ proc connect {module} {
         set bits {}
         dict for {pin expression} $connections {
             set nets [lmap bit [expression_bits $module $expression] { canonical $parent $bit }]
+            if {![llength $nets]} { continue }
             if {[dict exists $modules $cell]} {
                 set names [port_bits $cell $pin]
                 if {[llength $names] != [llength $nets]} { fail "$name: $pin has [llength $nets] bits, $cell has [llength $names]" }
@@ -242,8 +256,10 @@ proc chain_map {module} {
                 incr length $block_length
                 incr inversions $block_inversions
             }
-            if {[dict exists $seen $index]} { fail "$module: [lindex $cells $index 1] is reached twice" }
-            dict set seen $index 1
+            # a flop once, a block once through each of its scan inputs
+            set key [expr {$kind eq "flop" ? $index : "$index $pin"}]
+            if {[dict exists $seen $key]} { fail "$module: [lindex $cells $index 1] is reached twice" }
+            dict set seen $key 1
         }
         dict set map $start [list $where $length $inversions]
     }
