@@ -5,3 +5,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 004,gemm_tile,final,61.2,0.0,2.5,0,0,3075.4,59.6,20204,before e3b0f0f,delay cells for hold and a 5 ps hold margin; 351 and 312 hold buffers; first GDS
 005,gemm_tile,final,60.2,0.0,4.4,0,0,3096.4,60.0,20858,0ed94ca,whole flow by make; sign-off setup 36.6 ps and hold 4.6 ps
 006,gemm_tile,final,60.2,0.0,8.1,0,0,3112.8,60.3,21141,b970f52,hold round on extracted wires (283 delay cells); sign-off setup 36.6 ps and hold 9.4 ps; IR drop 0.33%
+007,gemm_top,floorplan,,,,,,,,,before 444fb94,M8 onto the tile straps: M6 to M8 stacks closed M7 over the tiles; short M7 straps give 9 or 10 stacks a strap and join all 304 straps
+008,gemm_top,cts,-171.9,-94315.2,10.0,,,6742.9,55.8,42011,before 1865226,four-buffer trunk and a branch of the small clock gates; tile pins 297.6 ps and regions 451 to 473 ps against 443
