@@ -67,7 +67,6 @@ CI_DIR = $(CHECKS)/ci
 CI_STEP_SECONDS ?= 2400
 CI_STEPS = signoff-tile signoff-top place-tile equiv-tile early-tile synth-top early-top \
 	layout-tile scan-shift-tile xcheck-tile xcheck-top
-CI_LAYOUT_CHECKS = pins scan_chains vt_share
 SIGNOFF_CI = signoff run -j $(PNR_THREADS)
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -108,17 +107,8 @@ ci-early-top:
 	$(MAKE) synth BLOCK=gemm_top
 	$(SIGNOFF_CI) signoff/gemm_top.toml --early build/gemm_top/1_synth.v --out $(CI_DIR)/signoff/gemm_top.early
 
-# the floorplan and scan targets that a placed tile can be held to
 ci-layout-tile:
-	$(MAKE) place BLOCK=gemm_tile
-	@mkdir -p $(CI_DIR)
-	for check in $(CI_LAYOUT_CHECKS); do \
-		LEVEL=gemm_tile LAYOUT_DEF=build/gemm_tile/3_place.def $(PNR) signoff/scripts/$$check.tcl \
-			> $(CI_DIR)/check_$$check.log 2>&1; status=$$?; \
-		grep '^CHECK' $(CI_DIR)/check_$$check.log; \
-		grep -q "^CHECK $$check PASS" $(CI_DIR)/check_$$check.log && [ $$status -eq 0 ] \
-			|| { tail -5 $(CI_DIR)/check_$$check.log; exit 1; }; \
-	done
+	$(MAKE) checks-placed BLOCK=gemm_tile
 
 ci-scan-shift-tile:
 	$(MAKE) scan-shift BLOCK=gemm_tile SCAN_STAGE=3_place
