@@ -220,10 +220,22 @@ module gemm_buffer
     read_two_block <= read_one_block;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_two_valid) begin
-      buf_rd_data <= sram_data[read_two_sram];
+  // read data select
+  // An SRAM output is unknown in the cycle after one without an access, so
+  // the select is an and-or of the one SRAM read, and reads zero otherwise.
+  logic [SRAMS-1:0]            read_select;
+  logic [BUFFER_WORD_BITS-1:0] read_word;
+
+  always_comb begin
+    read_word = '0;
+    for (int s = 0; s < SRAMS; s++) begin
+      read_select[s] = read_two_valid & (read_two_sram == 3'(s));
+      read_word = read_word | (sram_data[s] & {BUFFER_WORD_BITS{read_select[s]}});
     end
+  end
+
+  always_ff @(posedge clk) begin
+    buf_rd_data <= read_word;
   end
 
   // filled flags

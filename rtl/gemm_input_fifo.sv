@@ -32,8 +32,11 @@ module gemm_input_fifo #(
   assign push = in_valid & in_ready;
 
   // entries
+  // While ready, the entry at the write pointer is free, so it takes the
+  // port's data in every such cycle and in_valid only moves the pointer.
+  // This keeps in_valid off the enables of the wide entry registers.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_ready) begin
       entry[write_pointer] <= in_data;
     end
   end
@@ -69,10 +72,10 @@ module gemm_input_fifo #(
   end
 
   // array data register
+  // The tiles take this register only in the cycle after a step, so it can
+  // follow the queue head in every other cycle and needs no enable.
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= entry[read_pointer];
-    end
+    out_data <= entry[read_pointer];
   end
 
 endmodule

@@ -65,13 +65,12 @@ module gemm_sequencer
   logic        k_first;
   logic [3:0]  pass_count;
   logic [15:0] block_count;
-  logic [15:0] final_blocks;
+  logic [15:0] blocks_left;
   logic [5:0]  tail_count;
   logic        in_main;
   logic        transfer_step;
   logic        live;
 
-  assign in_main = block_count != final_blocks;
   assign transfer_step = in_main | (tail_count < 6'(TAIL_TRANSFERS));
   assign live = in_main | (tail_count < 6'(TAIL_STEPS));
 
@@ -166,8 +165,6 @@ module gemm_sequencer
   logic        stop_none;
   logic        two_fits;
   logic [15:0] block_plus_one;
-  logic [15:0] block_plus_two;
-  logic [15:0] stop_blocks;
 
   assign near_end = (pass_count == last_pass) & (k_left < 18'd4);
   assign block_first = (pass_count == '0) & k_first & (block_count != '0);
@@ -180,48 +177,84 @@ module gemm_sequencer
   assign stop_two = (act_push ? act_two_push : act_two_idle) | (wgt_push ? wgt_two_push : wgt_two_idle);
   assign stop_none = act_none & ~act_push & wgt_none & ~wgt_push;
   assign block_plus_one = block_count + 16'd1;
-  assign block_plus_two = block_count + 16'd2;
-  assign two_fits = (block_plus_one != final_blocks) & (block_plus_two != final_blocks);
+  assign two_fits = blocks_left > 16'd2;
+
+  // block position
+  // blocks_left counts the row blocks that the steps have still to begin,
+  // so block_count + blocks_left is the stream's length in row blocks. The
+  // flag in_main, which gates every step decision, is kept beside it. Their
+  // next values are prepared for each outcome of the step and of the stop,
+  // so that the late selects (go, the port offers) stay short.
+  logic        block_step;
+  logic        stopping;
+  logic [15:0] left_less_one;
+  logic [15:0] left_after_stop;
+  logic        main_after_stop;
+
+  assign block_step = go & in_main & (k_left == '0) & (pass_count == last_pass);
+  assign stopping = stream_stop & running & in_main;
+  assign left_less_one = blocks_left - 16'd1;
 
   always_comb begin
     if (stop_two) begin
-      stop_blocks = two_fits ? block_plus_two : final_blocks;
+      if (two_fits) begin
+        left_after_stop = block_step ? 16'd1 : 16'd2;
+      end else begin
+        left_after_stop = block_step ? left_less_one : blocks_left;
+      end
     end else if (stop_none) begin
-      stop_blocks = block_count;
+      left_after_stop = '0;
     end else begin
-      stop_blocks = block_plus_one;
+      left_after_stop = block_step ? 16'd0 : 16'd1;
     end
   end
 
-  // step decision and stream position
+  assign main_after_stop = stop_two ? (two_fits | ~block_step | (blocks_left == 16'd2)) : (~stop_none & ~block_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_count <= '0;
+      blocks_left <= 16'd1;
+      in_main <= 1'b1;
+    end else if (stream_start) begin
+      block_count <= '0;
+      blocks_left <= cfg_blocks;
+      in_main <= 1'b1;
+    end else begin
+      if (block_step) begin
+        block_count <= block_plus_one;
+      end
+      if (stopping) begin
+        blocks_left <= left_after_stop;
+        in_main <= main_after_stop;
+      end else if (block_step) begin
+        blocks_left <= left_less_one;
+        in_main <= blocks_left != 16'd1;
+      end
+    end
+  end
+
+  // step position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       k_left <= '0;
       k_first <= 1'b0;
       pass_count <= '0;
-      block_count <= '0;
-      final_blocks <= 16'd1;
       tail_count <= '0;
     end else if (stream_start) begin
       running <= 1'b1;
       k_left <= cfg_k - 18'd1;
       k_first <= 1'b1;
       pass_count <= '0;
-      block_count <= '0;
-      final_blocks <= cfg_blocks;
       tail_count <= '0;
     end else begin
-      if (stream_stop && running && in_main) begin
-        final_blocks <= stop_blocks;
-      end
       if (go && in_main) begin
         if (k_left == '0) begin
           k_left <= cfg_k - 18'd1;
           k_first <= 1'b1;
           if (pass_count == last_pass) begin
             pass_count <= '0;
-            block_count <= block_plus_one;
           end else begin
             pass_count <= pass_count + 4'd1;
           end
@@ -387,7 +420,7 @@ module gemm_sequencer
       current_col <= next_col;
       current_buffer <= next_block[0];
       current_block_last <= next_col == last_pass;
-      current_stream_last <= (next_col == last_pass) & (next_block + 16'd1 == final_blocks);
+      current_stream_last <= (next_col == last_pass) & (next_block + 16'd1 == block_count + blocks_left);
     end
   end
 
