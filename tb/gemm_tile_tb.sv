@@ -151,6 +151,8 @@ module gemm_tile_tb;
   int pass_start [MAX_PASSES];
   int pass_kind [MAX_PASSES];
   bit [31:0] pass_seed [MAX_PASSES];
+  int pass_hole_percent [MAX_PASSES];
+  int pass_products [MAX_PASSES][ROWS_PER_TILE];
   bit pass_drained [MAX_PASSES];
   bit pass_required [MAX_PASSES];
   bit [ELEMENTS-1:0] pass_checked [MAX_PASSES];
@@ -162,6 +164,15 @@ module gemm_tile_tb;
     if (h[31:30] == 2'b00)
       return CORNER_VALUES[h[2:0]];
     return h[15:8];
+  endfunction
+
+  // An activation lane may carry an invalid transfer inside a pass, other
+  // than at its first and last product, which the accumulator must skip
+  // whatever the transfer's first and last bits say.
+  function automatic bit product_hole(int pass, int row, int index);
+    if (pass_hole_percent[pass] == 0 || index == 0 || index == pass_depth[pass] - 1)
+      return 1'b0;
+    return hash(pass_seed[pass], 3, row, index) % 100 < pass_hole_percent[pass];
   endfunction
 
   function automatic bit [7:0] act_operand(int pass, int row, int index);
@@ -197,6 +208,7 @@ module gemm_tile_tb;
   // expected accumulators of one pass, straight from its operands
   task automatic compute_expected(int pass);
     bit [7:0] activation [ROWS_PER_TILE];
+    bit hole [ROWS_PER_TILE];
     bit [7:0] weight [COLS_PER_TILE];
     bit [31:0] sum [ELEMENTS];
     bit [31:0] wrapped;
@@ -204,9 +216,15 @@ module gemm_tile_tb;
     int unsigned element;
     reached_high[pass] = '0;
     reached_low[pass] = '0;
+    for (int unsigned row = 0; row < row_count; row++)
+      pass_products[pass][row] = 0;
     for (int unsigned index = 0; index < pass_depth[pass]; index++) begin
-      for (int unsigned row = 0; row < row_count; row++)
+      for (int unsigned row = 0; row < row_count; row++) begin
         activation[row] = act_operand(pass, row, index);
+        hole[row] = product_hole(pass, row, index);
+        if (!hole[row])
+          pass_products[pass][row]++;
+      end
       for (int unsigned column = 0; column < column_count; column++)
         weight[column] = wgt_operand(pass, index, column);
       element = 0;
@@ -215,7 +233,7 @@ module gemm_tile_tb;
           product = multiply(activation[row], weight[column]);
           if (index == 0)
             sum[element] = widen(product);
-          else begin
+          else if (!hole[row]) begin
             wrapped = sum[element] + widen(product);
             sum[element] = saturating_add(sum[element], product);
             if (sum[element] != wrapped) begin
@@ -299,7 +317,9 @@ module gemm_tile_tb;
   int drain_percent;
   int extra_percent;
   int long_stall_percent;
+  int hole_percent;
   int reset_cycles_left;
+  bit reset_starting;
   int force_step_cycles;
   int stall_cycles_left;
 
@@ -363,7 +383,8 @@ module gemm_tile_tb;
         drain[element] = acc[element];
         drain_known[element] = acc_known[element];
         drain_row[element] = row;
-        if (acc_known[element] && acc_pass[element] >= 0 && acc_count[element] == pass_depth[acc_pass[element]])
+        if (acc_known[element] && acc_pass[element] >= 0 &&
+            acc_count[element] == pass_products[acc_pass[element]][row])
           drain_pass[element] = acc_pass[element];
         else
           drain_pass[element] = -1;
@@ -661,6 +682,12 @@ module gemm_tile_tb;
       if (long_stall_percent > 0 && chance(long_stall_percent))
         stall_cycles_left = random_range(8, 40);
     end
+    // Every other reset meets a stalled array, so that only the reset can
+    // clear the valid bits, and the others meet a step.
+    if (reset_starting) begin
+      want_step = reset_count[0];
+      reset_starting = 1'b0;
+    end
     if (running && want_step && copy_blocked(pending)) begin
       want_step = 1'b0;
       blocked_count++;
@@ -726,11 +753,13 @@ module gemm_tile_tb;
         pass = find_pass(row, product_index);
         if (pass >= 0) begin
           index = product_index - pass_start[pass];
-          act_in[DATA_BITS*row +: DATA_BITS] = act_operand(pass, row, index);
-          act_tag_in[TAG_BITS*row + TAG_VALID] = 1'b1;
-          act_tag_in[TAG_BITS*row + TAG_FIRST] = index == 0;
-          act_tag_in[TAG_BITS*row + TAG_LAST] = index == pass_depth[pass] - 1;
-          act_lane_pass[row] = pass;
+          if (!product_hole(pass, row, index)) begin
+            act_in[DATA_BITS*row +: DATA_BITS] = act_operand(pass, row, index);
+            act_tag_in[TAG_BITS*row + TAG_VALID] = 1'b1;
+            act_tag_in[TAG_BITS*row + TAG_FIRST] = index == 0;
+            act_tag_in[TAG_BITS*row + TAG_LAST] = index == pass_depth[pass] - 1;
+            act_lane_pass[row] = pass;
+          end
         end
       end
       for (int unsigned column = 0; column < column_count; column++) begin
@@ -772,6 +801,7 @@ module gemm_tile_tb;
       if (pass_count == MAX_PASSES)
         $fatal(1, "BENCH FAIL: too many passes");
       pass_seed[pass_count] = next_random();
+      pass_hole_percent[pass_count] = hole_percent;
       if (number == saturate_at)
         pass_kind[pass_count] = KIND_SATURATE;
       else if (saturate_at >= 0 && number == saturate_at + 1)
@@ -816,7 +846,8 @@ module gemm_tile_tb;
       pair_shifts[pair] = -1;
     end
     reset_count++;
-    reset_cycles_left = random_range(1, 4);
+    reset_cycles_left = chance(50) ? 1 : random_range(2, 4);
+    reset_starting = 1'b1;
     stall_cycles_left = 0;
   endtask
 
@@ -873,6 +904,7 @@ module gemm_tile_tb;
     drain_percent = 80;
     extra_percent = 50;
     long_stall_percent = 0;
+    hole_percent = 0;
     cycle_limit = 4000;
     plan_streams = 0;
     for (int unsigned pass = 0; pass < pass_limit; pass++) begin
@@ -939,6 +971,7 @@ module gemm_tile_tb;
     scan_en = 1'b0;
     scan_in = '0;
     reset_count = 1;
+    reset_starting = 1'b0;
     reset_cycles_left = random_range(3, 6);
 
     case (test_name)
@@ -952,6 +985,7 @@ module gemm_tile_tb;
         drain_percent = 60;
         extra_percent = 40;
         long_stall_percent = 3;
+        hole_percent = 10;
         plan_stream(60, MIN_FOLLOWING_DEPTH, 24, 15, -1, -1);
       end
       "saturate": begin
@@ -967,9 +1001,13 @@ module gemm_tile_tb;
         drain_percent = 70;
         extra_percent = 60;
         long_stall_percent = 2;
+        hole_percent = 5;
         plan_stream(12, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(100, 400));
         plan_stream(12, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(2, 12));
         plan_stream(12, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(40, 200));
+        plan_stream(8, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(20, 120));
+        plan_stream(8, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(20, 120));
+        plan_stream(8, MIN_FOLLOWING_DEPTH, 30, 10, -1, random_range(20, 120));
         plan_stream(12, MIN_FOLLOWING_DEPTH, 30, 10, -1, -1);
       end
       "workload": begin
