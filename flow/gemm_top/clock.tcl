@@ -1,7 +1,7 @@
 # gemm_top clock tree
 # clk: a buffered trunk from the south-west pin, an H-tree in the channels to
-# the 16 tile clock pins, and branches from the H-tree's root to the north,
-# west and south regions of the top, whose leaf trees the tree builder makes.
+# the 16 tile clock pins, and branches from the trunk to the north, west and
+# south regions of the top, whose leaf trees the tree builder makes.
 # reg_clk: the tree builder's own small tree from its pin.
 
 set layout [ord::get_db_block]
@@ -224,21 +224,26 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # region branches
-# Each region's branch runs from the region root through a chain of
-# repeaters along the channels to the region's middle, where its tap drives
-# the leaf tree.
+# The north and south branches run from the region root along the middle
+# channel to their region's middle, where a tap drives the leaf tree. The
+# west band's branch leaves the trunk at its corner in the band instead,
+# which spares it the way to the root and back; its first buffer stands at
+# the corner, so that the trunk carries no more wire.
 set north_y [expr {([lindex $array_box 3] + [lindex $core 3]) / 2}]
 set south_y [expr {([lindex $core 1] + [lindex $array_box 1]) / 2}]
 set west_y [expr {([lindex $array_box 1] + [lindex $array_box 3]) / 2}]
+set trunk_corner [[[$layout findInst clk_trunk_0] findITerm Y] getNet]
 set region_points [dict create \
     north [list [list $root_x $root_y] [list $root_x $north_y]] \
     south [list [list $root_x $root_y] [list $root_x $south_y]] \
-    west [list [list $root_x $root_y] [list $root_x $pin_channel(2)] [list $west_band $pin_channel(2)] [list $west_band $west_y]]]
+    west [list [list $west_band $pin_channel(2)] [list $west_band $pin_channel(2)] [list $west_band $west_y]]]
+set region_sources [dict create north $region_root south $region_root west $trunk_corner]
 set tap_nets {}
 dict for {region pins} $region_pins {
     if {![llength $pins]} { continue }
-    set points [dict get $region_points [lindex [split $region _] 0]]
-    set tap [tree_path clk_${region} $setup(tree_buffer) $points $setup(trunk_step) $region_root]
+    set base [lindex [split $region _] 0]
+    set points [dict get $region_points $base]
+    set tap [tree_path clk_${region} $setup(tree_buffer) $points $setup(trunk_step) [dict get $region_sources $base]]
     foreach iterm $pins { $iterm connect $tap }
     dict set tap_nets $region $tap
 }
