@@ -9,6 +9,9 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # libraries at the slow corner
 read_liberty -dont_use $kit(dont_use) {*}[kit_libs SS]
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE)
+}
 read_lef $kit(tech_lef)
 foreach lef $kit(lefs) { read_lef $lef }
 set_tie_cells -high $kit(tie_high) -low $kit(tie_low)
