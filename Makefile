@@ -23,10 +23,14 @@ RTL_FILES = $(if $(wildcard $(DESIGN)),$(call design_files,$(DESIGN)),$(SOURCES_
 SDC = constraints/$(BLOCK).sdc
 
 # synthesis settings by level
+# The tile is synthesized in LVT alone, with the SLVT views read but barred:
+# the layout's repair then uses SLVT only where a path needs it.
 SYNTH_VTS_gemm_tile ?= L SL
+SYNTH_BAR_gemm_tile ?= *_ASAP7_75t_SL
 SYNTH_KEEP_gemm_tile ?= gemm_element
 SYNTH_EFFORT ?= medium
 SYNTH_VTS = $(SYNTH_VTS_$(BLOCK))
+SYNTH_BAR = $(SYNTH_BAR_$(BLOCK))
 SYNTH_KEEP = $(SYNTH_KEEP_$(BLOCK))
 
 export FLOW_HOME BLOCK
@@ -50,11 +54,11 @@ FORCE:
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/lib/kit.tcl,$(SYNTH_VTS) $(SYNTH_KEEP) $(SYNTH_EFFORT) $(SYNTH_THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/lib/kit.tcl,$(SYNTH_VTS) $(SYNTH_BAR) $(SYNTH_KEEP) $(SYNTH_EFFORT) $(SYNTH_THREADS))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
-	BLOCK=$(BLOCK) SYNTH_DIR=$(BUILD)/synth SYNTH_VTS="$(SYNTH_VTS)" SYNTH_KEEP="$(SYNTH_KEEP)" \
+	BLOCK=$(BLOCK) SYNTH_DIR=$(BUILD)/synth SYNTH_VTS="$(SYNTH_VTS)" SYNTH_DONT_USE="$(SYNTH_BAR)" SYNTH_KEEP="$(SYNTH_KEEP)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) \
 	$(SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	cp $(BUILD)/synth/$(BLOCK).v $@

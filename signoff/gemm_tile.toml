@@ -3,11 +3,12 @@ design = "$design_file"
 
 [vars]
 design_file = "designs/gemm_tile.json"
+build = "build/gemm_tile"
 
 [files]
-synth = "build/gemm_tile/1_synth.v"
-def = "build/gemm_tile/6_final.def"
-gds = "build/gemm_tile/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
