@@ -57,11 +57,11 @@ if {$mode eq "func"} {
     # scan_en is tied low in functional operation
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "layout"} {
-    # The layout mode times scan_en as a clk input, so its fan-out to the
-    # register port's flops would count as a crossing into reg_clk. The shift
-    # mode times those paths against reg_clk, so the layout mode leaves them
-    # out.
-    set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+    # The layout mode times the shift paths with the func clocks, so that
+    # they get hold repair, but scan_en has 4 ns of a 10 ns period in the
+    # shift mode, which times its setup. Its setup is left out here, so that
+    # repair does not chase it at the compute period.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads
@@ -123,15 +123,8 @@ if {$mode ne "shift"} {
     set register [at_mean_arrival reg_clk]
     set_input_delay {*}$compute -max 445 $clk_test_inputs
     set_input_delay {*}$compute -min 0 $clk_test_inputs
-    if {$mode eq "layout"} {
-        # In the layout mode scan_en stands for the shift mode's enable,
-        # which has 4 ns of a 10 ns period, so it is timed from the clock
-        # edge rather than against half the compute period.
-        set_input_delay -clock clk 0 [get_ports scan_en]
-    } else {
-        set_input_delay {*}$compute -max 445 [get_ports scan_en]
-        set_input_delay {*}$compute -min 0 [get_ports scan_en]
-    }
+    set_input_delay {*}$compute -max 445 [get_ports scan_en]
+    set_input_delay {*}$compute -min 0 [get_ports scan_en]
     set_output_delay {*}$compute -max 445 $clk_test_outputs
     set_output_delay {*}$compute -min 0 $clk_test_outputs
     set_input_delay {*}$register -max 2000 $reg_test_inputs
