@@ -7,3 +7,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 006,gemm_tile,final,60.2,0.0,8.1,0,0,3112.8,60.3,21141,b970f52,hold round on extracted wires (283 delay cells); sign-off setup 36.6 ps and hold 9.4 ps; IR drop 0.33%
 007,gemm_top,floorplan,,,,,,,,,before 444fb94,M8 onto the tile straps: M6 to M8 stacks closed M7 over the tiles; short M7 straps give 9 or 10 stacks a strap and join all 304 straps
 008,gemm_top,cts,-171.9,-94315.2,10.0,,,6742.9,55.8,42011,before 1865226,four-buffer trunk and a branch of the small clock gates; tile pins 297.6 ps and regions 451 to 473 ps against 443
+008,gemm_tile,final,64.4,0.0,7.3,0,0,3109.5,60.3,21050,e487175,synthesis in LVT alone; sign-off setup 50.6 ps and hold 8.7 ps; SLVT 1.0%; IR drop 0.35%
