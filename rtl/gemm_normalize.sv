@@ -264,8 +264,9 @@ module gemm_normalize
   end
 
   // gamma and beta memory
-  // The pair's gamma and beta are read when the pair's first word arrives,
-  // and reach the product stage just as that word's first transfer does.
+  // A pair's gamma and beta are read when its first word arrives, which
+  // brings them to the product stage with that word's first transfer
+  // whatever the buffer latency.
   typedef enum logic [1:0] {
     GB_IDLE,
     GB_READ,

@@ -49,7 +49,7 @@ module gemm_rsqrt #(
   assign value_zero = in_value == 50'd0;
   assign value_extended = {in_value, 14'd0};
 
-  // mantissa with 14 fraction bits; a zero input stands for 1
+  // mantissa with 14 fraction bits, 1.0 for a zero input
   logic [15:0]         norm_mantissa;
   logic [4:0]          norm_exponent;
   logic [TAG_BITS-1:0] norm_tag;
