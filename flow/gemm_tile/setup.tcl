@@ -30,6 +30,7 @@ set setup(clock_layers) M4-M6
 set setup(clock_layer) M5
 set setup(layer_adjustment) 0.25
 set setup(route_iterations) 64
+set setup(route_setup_limit) 45
 
 # scan
 # Each chain runs through one element row in twelve strips of about 1.5 um.

@@ -21,7 +21,11 @@ global_route -end_incremental -congestion_report_file $build/reports/5_congestio
 estimate_parasitics -global_routing
 report_stage 5_global_route_repaired global_routing
 
-# detailed route
+# detailed route, only when timing on global routes is nearly met, for a
+# level that sets its limit
+if {[info exists setup(route_setup_limit)] && [worst_slack -max] < -$setup(route_setup_limit)} {
+    error "setup slack [worst_slack -max] ps on global routes: mend it before detailed routing"
+}
 detailed_route -output_drc $build/reports/5_route_drc.rpt -droute_end_iter $setup(route_iterations) \
     -verbose 0
 
