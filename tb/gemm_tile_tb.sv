@@ -74,12 +74,14 @@ module gemm_tile_tb;
   real period_ns;
   int period_ps;
   int high_ps;
+  int check_ps;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
     period_ps = int'(period_ns * 1000.0);
     high_ps = period_ps / 2;
+    check_ps = (period_ps - high_ps) / 2;
     clk = 1'b0;
     forever begin
       #((period_ps - high_ps) * 1ps) clk = 1'b1;
@@ -531,7 +533,7 @@ module gemm_tile_tb;
     model_reset_known = 1'b1;
   endtask
 
-  // output checks, between edges
+  // output checks
   task automatic check_outputs();
     int unsigned element;
     for (int unsigned row = 0; row < row_count; row++) begin
@@ -777,10 +779,13 @@ module gemm_tile_tb;
     scan_in = next_random();
   endtask
 
+  // Outputs are checked halfway through the low phase, where a register
+  // that wrongly takes the falling edge has already changed.
   task automatic cycle();
     @(posedge clk);
     model_clock();
     @(negedge clk);
+    #(check_ps * 1ps);
     cycle_count++;
     if (cycle_count > cycle_limit)
       report_error("watchdog: the run did not finish in time");
