@@ -3,7 +3,7 @@ Synthesis in LVT first
 
 The tile's first synthesis read the LVT and SLVT views together. Once the RTL
 had settled at 116 flops an element, synthesis was compared four ways, all at
-medium effort against the 889 ps clock (figures from gatesyn's own estimate of
+medium effort against the 889 ps clock (figures from the synthesis tool's own estimate of
 the layout):
 
 =====================  ========  ============  ===========  ==========
