@@ -39,6 +39,7 @@ insertion delay, SS                     113-151 ps  114-149 ps
 The routed netlist of run 008 proves equivalent to the RTL (``make equiv``,
 12 s), and all seven of the project's own checks pass on it. Sign-off of
 slack, electrical, placement, routing, clocks, power, ir, grid, parasitics,
-corners, drc, lvs, sdc, constrained and exceptions passed on this layout; the
-function checks (bench, coverage, mutants, gatesim) and the logic checks were
-not rerun, since the RTL has not changed since the whole run of record 007.
+corners, drc, lvs, sdc, constrained and exceptions passed on this layout. The
+function checks (bench, coverage, mutants, gatesim) and the logic checks
+(equiv, rtl, structure, crossings) were not run on it, and wait for the next
+whole run.
