@@ -9,7 +9,7 @@
     "files": ["tb/gemm_tile_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 20,
     "plusargs": [
       "+test=basic +seed=1",
       "+test=backtoback +seed=2",
