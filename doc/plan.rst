@@ -97,6 +97,13 @@ array's step:
    product of a pass, and otherwise shifts from the north when its column
    pair drains.
 
+The tile registers its reset, step and drain shift once at its boundary.
+While the registered reset is low the valid bits, the copy flags, the step
+and the drain shifts are cleared, and the step clock gates stay open so that
+the valid bits see their reset. The other operand and multiply-stage
+registers may load in that time and hold no defined value, so the first pass
+after a reset starts with a first tag.
+
 The whole array advances together. The sequencer decides the step one cycle
 ahead from registered state, each tile registers it at its boundary, and the
 operand data entering the array is delayed by the same cycle. Row r's tags
