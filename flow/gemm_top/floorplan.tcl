@@ -14,6 +14,11 @@ proc snap_up {value grid} {
     expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
+proc box_of {inst_name} {
+    set box [[[ord::get_db_block] findInst $inst_name] getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
 # centres of a master's supply pin shapes on one layer, sorted
 proc strap_centres {master net layer} {
     set centres {}
@@ -128,6 +133,39 @@ place_group [lrange $buffers 4 7] $east_group_x
 set affine_x [expr {floor(($east_group_x - $affine_width - 0.1) / $grid) * $grid}]
 place_macro -macro_name [lindex $affine 0] -location [list $affine_x $margin] -orientation R0 -exact
 set logic_centre [expr {($west_group_end + $affine_x) / 2}]
+
+# The 64x256 SRAM has a pin on every M4 track of its west edge, so the rows
+# stop short of a strip beside it, where the router brings its wires up to
+# M5 and no cell may stand. M6 is closed over the strip, so that nets that
+# cross the SRAM climb to M6 away from its pins.
+set affine_box [box_of [lindex $affine 0]]
+set strip [list [expr {[lindex $affine_box 0] - $setup(affine_keepout)}] [lindex $affine_box 1] \
+    [lindex $affine_box 0] [lindex $affine_box 3]]
+foreach row [$layout getRows] {
+    lassign [lmap value [list [[$row getBBox] xMin] [[$row getBBox] yMin] [[$row getBBox] xMax] [[$row getBBox] yMax]] { microns $value }] xl yl xh yh
+    lassign $strip sxl syl sxh syh
+    if {$yh <= $syl || $yl >= $syh || $xh <= $sxl || $xl >= $sxh} { continue }
+    set site [$row getSite]
+    set site_width [microns [$site getWidth]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set left_sites [expr {int(floor(($sxl - $xl) / $site_width + 1e-6))}]
+    if {$left_sites > 0} {
+        odb::dbRow_create $layout ${name}_west $site [expr {round($xl * $dbu)}] [expr {round($yl * $dbu)}] \
+            $orient HORIZONTAL $left_sites [$site getWidth]
+    }
+    set right_start [expr {$xl + ceil(($sxh - $xl) / $site_width - 1e-6) * $site_width}]
+    set right_sites [expr {int(floor(($xh - $right_start) / $site_width + 1e-6))}]
+    if {$right_sites > 0} {
+        odb::dbRow_create $layout ${name}_east $site [expr {round($right_start * $dbu)}] [expr {round($yl * $dbu)}] \
+            $orient HORIZONTAL $right_sites [$site getWidth]
+    }
+}
+odb::dbObstruction_create $layout [[[ord::get_db] getTech] findLayer M6] \
+    {*}[lmap value [list [lindex $strip 0] [lindex $strip 1] [expr {[lindex $strip 2] + 1.0}] [lindex $strip 3]] {
+        expr {round($value * $dbu)}
+    }]
 
 # pins
 # Activations enter at the height of the tile pins of their array row, and

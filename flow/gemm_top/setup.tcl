@@ -27,11 +27,12 @@ set setup(srams) {fakeram_256x128 fakeram7_64x256}
 # the array and the south band's channels are sized in the plan.
 set setup(channel) 3.99
 set setup(core_margin) 2.16
-set setup(west_band) 6.0
-set setup(north_band) 5.4
-set setup(east_band) 1.0
-set setup(drain_band) 5.4
-set setup(sram_channel) 10.8
+set setup(west_band) 8.64
+set setup(north_band) 8.1
+set setup(east_band) 2.7
+set setup(drain_band) 13.5
+set setup(sram_channel) 12.96
+set setup(affine_keepout) 2.16
 set setup(macro_grid) 0.432
 set setup(macro_halo) {0.432 0.27}
 
@@ -52,6 +53,7 @@ set setup(clock_layers) M4-M7
 set setup(clock_layer) M6
 set setup(layer_adjustment) 0.25
 set setup(route_iterations) 64
+set setup(route_setup_limit) 45
 
 # scan
 # Chains 16 to 18 take the top's clk registers and chain 19 the register
@@ -78,6 +80,7 @@ set setup(max_skew) 40
 # repair
 set setup(hold_margin) 10
 set setup(setup_margin) 5
+set setup(eco_hold_margin) 5
 
 # views of the macros, at each corner beside the kit's cells
 # The first cell library read sets the time unit, so the macros' Liberty
