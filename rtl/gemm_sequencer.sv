@@ -149,10 +149,11 @@ module gemm_sequencer
   assign wgt_accept_two = in_main | (wgt_left >= 6'd2);
 
   // stop
-  // The stream keeps every row block of which a port has accepted a
-  // transfer. A queue holds at most four transfers beyond the step
-  // position, so only the last transfers of a block can reach into the next
-  // one. Both outcomes of this cycle's offers are prepared from registers.
+  // The stream keeps its first row block and every other one of which a
+  // port has accepted a transfer. A queue holds at most four transfers
+  // beyond the step position, so only the last transfers of a block can
+  // reach into the next one. Both outcomes of this cycle's offers are
+  // prepared from registers.
   logic        near_end;
   logic        block_first;
   logic        act_two_idle;
