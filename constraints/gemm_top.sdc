@@ -49,6 +49,12 @@ if {$mode eq "shift"} {
     # the tester holds scan_en and scan_mode high while the chains shift
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
+    # The tester also holds the operand valids and the result ready low
+    # while the chains shift, so that no transfer starts. The operand and
+    # result ports then reach no register, whose functional inputs the
+    # shift does not use; timed from the pin, their hold would need more
+    # delay than the func mode's budgets leave.
+    set_case_analysis 0 [get_ports {act_valid wgt_valid res_ready}]
 } else {
     # scan_mode is tied low outside test, so the reset synchronizers are in use
     set_case_analysis 0 [get_ports scan_mode]
@@ -56,12 +62,18 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
     # scan_en is tied low in functional operation
     set_case_analysis 0 [get_ports scan_en]
+    # The scan inputs are held low in functional operation too. The scan
+    # flops' Liberty times their SI pins whatever SE holds, so the func mode
+    # would otherwise time the shift paths, with the hold delay that the
+    # shift mode needs, against the compute period.
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 } elseif {$mode eq "layout"} {
     # The layout mode times the shift paths with the func clocks, so that
-    # they get hold repair, but scan_en has 4 ns of a 10 ns period in the
-    # shift mode, which times its setup. Its setup is left out here, so that
-    # repair does not chase it at the compute period.
-    set_false_path -setup -from [get_ports scan_en]
+    # they get hold repair, but scan_en and the scan inputs have 4 ns of a
+    # 10 ns period in the shift mode, which times their setup. Their setup
+    # is left out here, so that repair does not chase it at the compute
+    # period against the hold delay that the shift mode needs.
+    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
 
 # drivers and loads
@@ -121,14 +133,22 @@ if {$mode ne "shift"} {
 
     # test ports outside shift, half of each clock's period
     set register [at_mean_arrival reg_clk]
-    set_input_delay {*}$compute -max 445 $clk_test_inputs
-    set_input_delay {*}$compute -min 0 $clk_test_inputs
-    set_input_delay {*}$compute -max 445 [get_ports scan_en]
-    set_input_delay {*}$compute -min 0 [get_ports scan_en]
+    set compute_in $compute
+    set register_in $register
+    if {$mode eq "layout"} {
+        # The shift mode times the scan inputs from the pin, so the layout
+        # mode does too, and their hold is repaired for it.
+        set compute_in [list -clock clk]
+        set register_in [list -clock reg_clk]
+    }
+    set_input_delay {*}$compute_in -max 445 $clk_test_inputs
+    set_input_delay {*}$compute_in -min 0 $clk_test_inputs
+    set_input_delay {*}$compute_in -max 445 [get_ports scan_en]
+    set_input_delay {*}$compute_in -min 0 [get_ports scan_en]
     set_output_delay {*}$compute -max 445 $clk_test_outputs
     set_output_delay {*}$compute -min 0 $clk_test_outputs
-    set_input_delay {*}$register -max 2000 $reg_test_inputs
-    set_input_delay {*}$register -min 0 $reg_test_inputs
+    set_input_delay {*}$register_in -max 2000 $reg_test_inputs
+    set_input_delay {*}$register_in -min 0 $reg_test_inputs
     set_output_delay {*}$register -max 2000 $reg_test_outputs
     set_output_delay {*}$register -min 0 $reg_test_outputs
 } else {
