@@ -5,6 +5,9 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 004,gemm_tile,final,61.2,0.0,2.5,0,0,3075.4,59.6,20204,before e3b0f0f,delay cells for hold and a 5 ps hold margin; 351 and 312 hold buffers; first GDS
 005,gemm_tile,final,60.2,0.0,4.4,0,0,3096.4,60.0,20858,0ed94ca,whole flow by make; sign-off setup 36.6 ps and hold 4.6 ps
 006,gemm_tile,final,60.2,0.0,8.1,0,0,3112.8,60.3,21141,b970f52,hold round on extracted wires (283 delay cells); sign-off setup 36.6 ps and hold 9.4 ps; IR drop 0.33%
-007,gemm_top,floorplan,,,,,,,,,before 444fb94,M8 onto the tile straps: M6 to M8 stacks closed M7 over the tiles; short M7 straps give 9 or 10 stacks a strap and join all 304 straps
-008,gemm_top,cts,-171.9,-94315.2,10.0,,,6742.9,55.8,42011,before 1865226,four-buffer trunk and a branch of the small clock gates; tile pins 297.6 ps and regions 451 to 473 ps against 443
+101,gemm_top,floorplan,,,,,,,,,before 444fb94,M8 onto the tile straps: M6 to M8 stacks closed M7 over the tiles; short M7 straps give 9 or 10 stacks a strap and join all 304 straps
+102,gemm_top,cts,-171.9,-94315.2,10.0,,,6742.9,55.8,42011,before 1865226,four-buffer trunk and a branch of the small clock gates; tile pins 297.6 ps and regions 451 to 473 ps against 443
 008,gemm_tile,final,64.4,0.0,7.3,0,0,3109.5,60.3,21050,e487175,synthesis in LVT alone; sign-off setup 50.6 ps and hold 8.7 ps; SLVT 1.0%; IR drop 0.35%
+103,gemm_top,route,-43.2,-2527.8,10.0,0,4,7847.6,56.7,56065,before a7396cb,first route of the real netlist; 4 spacing markers between the 64x256 SRAM and its neighbour
+104,gemm_top,final,19.9,0.0,-18.0,0,3,7837.2,54.6,55687,before a96ba2e,rows cut beside the 64x256 pins and wider bands; quick sign-off: func setup -32 ps at SS and shift hold -358 ps on 1859 endpoints
+105,gemm_top,final,-107.1,-920.5,-12.2,0,0,7863.2,54.6,55884,before a96ba2e,M6 closed beside the 64x256 pins: no router marker; quick sign-off: func setup -504 ps on scan paths and shift hold -19 ps on 13 endpoints

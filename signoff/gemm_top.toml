@@ -4,11 +4,12 @@ patience = 4
 
 [vars]
 design_file = "design.json"
+layout_dir = "build/gemm_top"
 
 [files]
-synth = "build/gemm_top/1_synth.v"
-def = "build/gemm_top/6_final.def"
-gds = "build/gemm_top/6_final.gds"
+synth = "$layout_dir/1_synth.v"
+def = "$layout_dir/6_final.def"
+gds = "$layout_dir/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -40,8 +40,9 @@ proc box_microns {box} {
 }
 
 # timing views at the slow and fast corners, and the func mode's constraints
-# with the clocks propagated, on extracted wires unless CHECK_PARASITICS is
-# placement
+# with the clocks propagated, on the parasitics of the level's sign-off run
+# (CHECK_RUN, default build/signoff/gemm_top), or on estimated wires where
+# CHECK_PARASITICS is placement
 proc load_timing {} {
     global kit srams tile_views level
     define_corners slow fast
@@ -59,7 +60,12 @@ proc load_timing {} {
     if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"} {
         set_wire_rc -clock -layer M6
         estimate_parasitics -placement
-    } else {
-        extract_parasitics -ext_model_file $kit(rc_rules)
+        return
+    }
+    set run build/signoff/gemm_top
+    if {[info exists ::env(CHECK_RUN)]} { set run $::env(CHECK_RUN) }
+    foreach {corner name} {slow SS fast FF} {
+        if {![file exists $run/parasitics/$name.spef]} { fail "no $run/parasitics/$name.spef" }
+        read_spef -corner $corner $run/parasitics/$name.spef
     }
 }
