@@ -23,10 +23,10 @@ run does not exist yet.
        pair 0 before the previous copy has left its bottom row, and both
        move only on step.
      - high
-     - The K register refuses values below R + 1 (17) and sets
-       STATUS.k_refused.
-     - Top bench runs at K = 17 and with a refused write of K = 16, under a
-       transfer watchdog.
+     - The K register refuses values below R + 1 and sets STATUS.k_refused;
+       raised to 24 by R12.
+     - Top bench runs at the smallest accepted K and with a refused write one
+       below it, under a transfer watchdog.
    * - R2
      - A drain write and a normalize read meet in one single-port SRAM after
        a result stall (W = 256, K = 256, res_ready low for 1,000 cycles while
@@ -94,3 +94,13 @@ run does not exist yet.
      - Operand and result budgets count from the mean clock arrival at the
        port registers.
      - Timing of the act_, wgt_ and res_ ports at SS and FF.
+   * - R12
+     - Found at RTL integration. K = 17, W = 64, two blocks (four passes)
+       deadlocks: for K <= 23 the step that brings pass q + 2's copy into
+       pair 0 is the step that pass q's pair 9 or later still waits for,
+       and pairs drain in order while every wave moves on the same step.
+     - high
+     - The K register refuses values below (R + 32) / 2 = 24; the sequencer
+       asserts on a deadlock.
+     - Top bench run at K = 24 over several blocks and a refused write of
+       K = 23.

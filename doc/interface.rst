@@ -174,7 +174,9 @@ With operands always valid and res_ready always 1, the array consumes one
 transfer per port in every cycle for K >= 256, so the array performs 512
 multiply-accumulates per cycle, and results leave at two per cycle. For
 smaller K the array waits for the drain of the previous pass, and results
-stay correct, down to K = R + 1 = 17.
+stay correct, down to K = (R + 32) / 2 = 24. Shorter passes are refused,
+because a third pass's copy would reach the first column pair before the
+first pass's last pairs have drained, and the array would wait for ever.
 
 Registers
 ---------
@@ -190,7 +192,7 @@ Address    Name         Access  Fields
 =========  ===========  ======  ====================================================
 0x0000     CONTROL      W       bit 0 start, bit 1 stop; reads 0
 0x0004     STATUS       R       bit 0 busy, bit 1 done, bit 2 k_refused
-0x0008     K            RW      bits 17:0, reduction depth, 17 to 262,143; reset 256
+0x0008     K            RW      bits 17:0, reduction depth, 24 to 262,143; reset 256
 0x000C     WIDTH        RW      bits 1:0, 0: 64, 1: 128, 2: 256, 3: 512 columns; reset 3
 0x0010     SHIFT        RW      bits 4:0, requantization shift; reset 0
 0x0014     EPS          RW      bits 15:0, added to the variance as EPS x 2^-8; reset 0
@@ -208,14 +210,17 @@ BLOCKS = 0 restarts the counters from 0, sets STATUS.done at once and takes no
 transfer. A write with both start and stop set is a start when the block is
 idle and a stop when it is busy.
 
-CONTROL.stop, while busy, ends the stream after the row block that is being
-transferred: the stream then has (the row blocks begun) x W / 32 passes and
-its transfer count follows from that, with the 31 trailing transfers. A stop
-while idle does nothing.
+CONTROL.stop, while busy, ends the stream after the row blocks that have
+begun. A row block has begun once either operand port has accepted one of
+its transfers, counting a transfer in the cycle in which the stop takes
+effect, and the first row block of a stream always counts as begun. The
+stream then has (the row blocks begun) x W / 32 passes, and its transfer
+count follows from that, with the 31 trailing transfers. A stop while idle
+does nothing.
 
 STATUS.busy is 1 from a start until the last result of the stream has been
 transferred, and STATUS.done is then set. A K write stores bits 17:0 of the
-data. If they are below 17 the write is refused: K keeps its value and
+data. If they are below 24 the write is refused: K keeps its value and
 STATUS.k_refused is set until the next accepted K write.
 
 STEPS counts the cycles in which the array advanced, RESULTS the result

@@ -115,8 +115,13 @@ the buffer can take the column block. The next pass's copy may enter a pair
 only after that pair has drained, and the sequencer withholds the step until
 then. With a pass starting at T0, pair j drains from T0 + 16 + 16j to
 T0 + 32 + 16j and the next copy reaches it at T0 + K + 2j, so the array never
-waits for K >= 256. Below that it stalls and stays correct down to K = R + 1;
-shorter passes would deadlock, so the K register refuses them.
+waits for K >= 256. Below that it stalls and stays correct down to
+K = (R + 32) / 2 = 24. Shorter passes deadlock: either the next copy reaches
+pair 0 before the previous copy has left its bottom row (K <= R), or, with
+three or more passes, a third copy wave reaches pair 0 in the step that the
+first wave's later pairs still wait for, since pairs drain in order and every
+wave moves on the same step. The K register therefore refuses values below
+24.
 
 Epilogue
 --------

@@ -47,7 +47,9 @@ module gemm_registers (
   localparam int STALLS = 9;
   localparam int SELECTS = 10;
 
-  localparam logic [17:0] K_MIN = 18'd17;
+  // Passes shorter than (ROWS + COLS) / 2 let a third copy wave reach pair 0
+  // before the first wave's later pairs have drained, and the array deadlocks.
+  localparam logic [17:0] K_MIN = 18'((gemm_pkg::ROWS + gemm_pkg::COLS) / 2);
 
   logic        register_select;
   logic        window_select;
