@@ -1,0 +1,20 @@
+// The reset synchronizers instantiate this kit flop, whose Verilog the kit
+// ships only for another threshold voltage. The bench build uses this model;
+// the sign-off command supplies the kit's own and is not given this file.
+module DFFASRHQNx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic D,
+  input  logic RESETN,
+  input  logic SETN,
+  output logic QN
+);
+
+  always_ff @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!RESETN)
+      QN <= 1'b1;
+    else if (!SETN)
+      QN <= 1'b0;
+    else
+      QN <= !D;
+
+endmodule

@@ -1,0 +1,1416 @@
+`timescale 1ns/1ps
+
+module gemm_top_tb;
+
+  import gemm_pkg::*;
+  import gemm_model_pkg::*;
+
+  // register map
+  localparam logic [31:0] ADDR_CONTROL = 32'h0000;
+  localparam logic [31:0] ADDR_STATUS = 32'h0004;
+  localparam logic [31:0] ADDR_DEPTH = 32'h0008;
+  localparam logic [31:0] ADDR_WIDTH = 32'h000C;
+  localparam logic [31:0] ADDR_SHIFT = 32'h0010;
+  localparam logic [31:0] ADDR_EPS = 32'h0014;
+  localparam logic [31:0] ADDR_BLOCKS = 32'h0018;
+  localparam logic [31:0] ADDR_STEPS = 32'h0020;
+  localparam logic [31:0] ADDR_RESULTS = 32'h0024;
+  localparam logic [31:0] ADDR_STALLS = 32'h0028;
+  localparam logic [31:0] ADDR_GAMMA_BETA = 32'h1000;
+
+  localparam logic [31:0] START = 32'h1;
+  localparam logic [31:0] STOP = 32'h2;
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_DONE = 1;
+  localparam int STATUS_K_REFUSED = 2;
+
+  // reset values
+  localparam int RESET_DEPTH = 256;
+  localparam int RESET_WIDTH_CODE = 3;
+  localparam int RESET_BLOCKS = 1;
+  localparam int MIN_DEPTH = ROWS + 1;
+
+  // minimum reset lengths
+  localparam int COMPUTE_RESET_CYCLES = 16;
+  localparam int REGISTER_RESET_CYCLES = 4;
+
+  localparam int TRAILING = COLS - 1;
+  localparam int QUEUE_DEPTH = 4;
+  localparam real REG_PERIOD_NS = 4.0;
+  localparam real REG_PHASE_NS = 1.37;
+  localparam int ACCESS_TIMEOUT = 200;
+  localparam int PROGRESS_LIMIT = 3000;
+  localparam int REPORT_LIMIT = 40;
+  localparam int ERROR_LIMIT = 60;
+
+  typedef struct {
+    int depth;
+    int width_code;
+    int shift;
+    int eps;
+    int blocks;
+    int act_gap;
+    int weight_gap;
+    int res_gap;
+    bit mixed_data;
+    int feed_lead;
+  } stream_t;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic act_valid = 1'b0;
+  logic [ROWS*8-1:0] act_data = '0;
+  logic act_ready;
+  logic wgt_valid = 1'b0;
+  logic [COLS*8-1:0] wgt_data = '0;
+  logic wgt_ready;
+  logic res_valid;
+  logic [15:0] res_data;
+  logic res_ready = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [31:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  gemm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .act_valid(act_valid),
+    .act_data(act_data),
+    .act_ready(act_ready),
+    .wgt_valid(wgt_valid),
+    .wgt_data(wgt_data),
+    .wgt_ready(wgt_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  real period_ns = 0.889;
+  real clk_high_ns = 0.444;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - clk_high_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+  end
+
+  // The register clock starts off the compute clock's grid, and 4.0 ns
+  // against 0.889 ns walks its edges through every phase of clk.
+  initial begin
+    #(REG_PHASE_NS);
+    forever begin
+      #(REG_PERIOD_NS / 2.0) reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0) reg_clk = 1'b0;
+    end
+  end
+
+  // edge bookkeeping
+  longint cycle = 0;
+  logic rst_n_at_edge = 1'b1;
+  logic rst_n_edge_before = 1'b1;
+  logic reg_rst_n_at_edge = 1'b1;
+  logic reg_rst_n_edge_before = 1'b1;
+  logic reg_req_at_edge = 1'b0;
+  realtime reset_release_time = 0;
+  realtime compute_reset_time = -1.0;
+  realtime register_reset_time = -1.0;
+
+  // A reset asserted at the very instant of an edge counts as after it.
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    rst_n_edge_before = rst_n_at_edge;
+    rst_n_at_edge = rst_n || compute_reset_time == $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_rst_n_edge_before = reg_rst_n_at_edge;
+    reg_rst_n_at_edge = reg_rst_n || register_reset_time == $realtime;
+    reg_req_at_edge = reg_req;
+  end
+
+  function automatic bit in_compute_reset();
+    return !rst_n_at_edge;
+  endfunction
+
+  function automatic bit in_register_reset();
+    return !reg_rst_n_at_edge;
+  endfunction
+
+  always @(posedge rst_n or posedge reg_rst_n) reset_release_time = $realtime;
+
+  // error reporting
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= REPORT_LIMIT) $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors in %s)", errors, test_name);
+    $finish;
+  endtask
+
+  always @(negedge clk)
+    if (errors >= ERROR_LIMIT) finish_bench();
+
+  function automatic bit chance(int percent);
+    return $urandom_range(0, 99) < percent;
+  endfunction
+
+  // operand feeders
+  byte act_store[];
+  byte weight_store[];
+  int feed_span = 0;
+  int feed_total = 0;
+  bit feed_on = 1'b0;
+  int act_gap = 0;
+  int weight_gap = 0;
+  int act_taken = 0;
+  int weight_taken = 0;
+  logic act_ready_seen = 1'b0;
+  logic weight_ready_seen = 1'b0;
+  bit act_closed = 1'b0;
+  bit weight_closed = 1'b0;
+  longint first_operand_cycle = -1;
+  longint last_operand_cycle = -1;
+  longint last_progress_cycle = 0;
+
+  // Sizes in variables keep the simulator from unrolling loops at every call.
+  int row_count = ROWS;
+  int column_count = COLS;
+  int word_count = AFFINE_WORDS;
+
+  function automatic logic [ROWS*8-1:0] act_transfer(int transfer);
+    logic [ROWS*8-1:0] data;
+    for (int row = 0; row < ROWS; row++) begin
+      int index = transfer - row;
+      if (index >= 0 && index < feed_span) data[8*row +: 8] = act_store[index * ROWS + row];
+      else data[8*row +: 8] = 8'($urandom());
+    end
+    return data;
+  endfunction
+
+  function automatic logic [COLS*8-1:0] weight_transfer(int transfer);
+    logic [COLS*8-1:0] data;
+    for (int column = 0; column < COLS; column++) begin
+      int index = transfer - column;
+      if (index >= 0 && index < feed_span) data[8*column +: 8] = weight_store[index * COLS + column];
+      else data[8*column +: 8] = 8'($urandom());
+    end
+    return data;
+  endfunction
+
+  function automatic void note_operand_transfer();
+    if (first_operand_cycle < 0) first_operand_cycle = cycle;
+    last_operand_cycle = cycle;
+    last_progress_cycle = cycle;
+  endfunction
+
+  always @(negedge clk) begin
+    // transfers at the edge just passed
+    if (act_valid && act_ready_seen && rst_n_at_edge) begin
+      act_taken++;
+      note_operand_transfer();
+      act_valid = 1'b0;
+      if (act_taken >= feed_total) act_closed = 1'b1;
+    end
+    if (wgt_valid && weight_ready_seen && rst_n_at_edge) begin
+      weight_taken++;
+      note_operand_transfer();
+      wgt_valid = 1'b0;
+      if (weight_taken >= feed_total) weight_closed = 1'b1;
+    end
+
+    // ports stay shut between a stream's last transfer and the next start
+    if (act_closed && act_ready) fail("act_ready is 1 after the last transfer of the stream");
+    if (weight_closed && wgt_ready) fail("wgt_ready is 1 after the last transfer of the stream");
+
+    // offers for the next edge
+    if (!act_valid && feed_on && act_taken < feed_total && !chance(act_gap)) begin
+      act_data = act_transfer(act_taken);
+      act_valid = 1'b1;
+    end
+    if (!wgt_valid && feed_on && weight_taken < feed_total && !chance(weight_gap)) begin
+      wgt_data = weight_transfer(weight_taken);
+      wgt_valid = 1'b1;
+    end
+    act_ready_seen = act_ready;
+    weight_ready_seen = wgt_ready;
+  end
+
+  // result sink
+  logic [15:0] expected[$];
+  shortint stream_values[];
+  row_stats_t stream_stats[];
+  int stream_width = 64;
+  int stream_passes = 0;
+  int stream_depth = 0;
+  int stream_shift = 0;
+  int stream_eps = 0;
+  bit stream_running = 1'b0;
+  int results_taken = 0;
+  int results_total = 0;
+  int res_gap = 0;
+  logic res_valid_seen = 1'b0;
+  logic [15:0] res_data_seen = '0;
+  longint first_result_cycle = -1;
+  longint last_result_cycle = -1;
+  int stall_at = -1;
+  int stall_cycles = 0;
+  int stall_left = 0;
+  longint stall_start_cycle = -1;
+
+  function automatic void report_result(logic [15:0] data, logic [15:0] want);
+    int per_block = stream_width * ROWS / 2;
+    int block = results_taken / per_block;
+    int position = results_taken % per_block;
+    int pass = position / (PAIRS * ROWS);
+    int pair = (position / ROWS) % PAIRS;
+    int row = ROWS - 1 - position % ROWS;
+    int column = pass * COLS + 2 * pair;
+    int value_base = (block * ROWS + row) * stream_width + column;
+    row_stats_t stats = stream_stats[block * ROWS + row];
+    fail($sformatf("result %0d (block %0d, column block %0d, pair %0d, row %0d) is %04h, expected %04h; x = %0d, %0d, mean_q9 %0d, m1 %0d, e %0d, gamma %0d, %0d, beta %0d, %0d",
+                   results_taken, block, pass, pair, row, data, want,
+                   stream_values[value_base], stream_values[value_base + 1], stats.mean_q9, stats.m1, stats.e,
+                   gamma_model[column], gamma_model[column + 1], beta_model[column], beta_model[column + 1]));
+  endfunction
+
+  always @(negedge clk) begin
+    // transfer at the edge just passed
+    if (rst_n_at_edge && res_valid_seen && res_ready) begin
+      if (expected.size() == 0) fail($sformatf("unexpected result %04h", res_data_seen));
+      else begin
+        logic [15:0] want;
+        want = expected.pop_front();
+        if (res_data_seen !== want) report_result(res_data_seen, want);
+      end
+      results_taken++;
+      if (first_result_cycle < 0) first_result_cycle = cycle;
+      last_result_cycle = cycle;
+      last_progress_cycle = cycle;
+    end else if (rst_n_at_edge && rst_n_edge_before && res_valid_seen) begin
+      if (!res_valid) fail("res_valid fell without a transfer");
+      else if (res_data !== res_data_seen) fail("res_data changed while res_ready was 0");
+    end
+
+    if (rst_n_at_edge && res_valid && expected.size() == 0 && !(res_valid_seen && !res_ready))
+      fail($sformatf("res_valid with no result outstanding (res_data %04h)", res_data));
+    res_valid_seen = res_valid;
+    res_data_seen = res_data;
+
+    // ready for the next edge
+    if (stall_left > 0) begin
+      stall_left--;
+      res_ready = 1'b0;
+    end else if (stream_running && stall_at >= 0 && results_taken >= stall_at) begin
+      stall_left = stall_cycles - 1;
+      stall_start_cycle = cycle;
+      stall_at = -1;
+      res_ready = 1'b0;
+    end else begin
+      res_ready = !chance(res_gap);
+    end
+  end
+
+  // outputs in reset
+  always @(negedge clk)
+    if (in_compute_reset()) begin
+      if (act_ready !== 1'b0) fail("act_ready is not 0 in compute reset");
+      if (wgt_ready !== 1'b0) fail("wgt_ready is not 0 in compute reset");
+      if (res_valid !== 1'b0) fail("res_valid is not 0 in compute reset");
+    end
+
+  // a compute reset ends the stream and its feeders
+  always @(negedge rst_n) begin
+    feed_on = 1'b0;
+    act_valid = 1'b0;
+    wgt_valid = 1'b0;
+    expected.delete();
+    stream_running = 1'b0;
+    act_closed = 1'b0;
+    weight_closed = 1'b0;
+    stall_left = 0;
+    stall_at = -1;
+  end
+
+  // register port host
+  bit host_abandoned = 1'b0;
+  bit clear_closed_on_request = 1'b0;
+  logic reg_ack_seen = 1'b0;
+  realtime request_time = 0;
+  realtime ack_time = 0;
+  longint request_cycle = 0;
+  longint ack_cycle = 0;
+  int results_at_request = 0;
+  int results_at_ack = 0;
+  int act_at_request = 0;
+  int weight_at_request = 0;
+  int act_at_ack = 0;
+  int weight_at_ack = 0;
+
+  always @(negedge reg_rst_n) begin
+    reg_req = 1'b0;
+    host_abandoned = 1'b1;
+  end
+
+  // handshake rules at the port
+  always @(negedge reg_clk) begin
+    if (in_register_reset()) begin
+      if (reg_ack !== 1'b0) fail("reg_ack is not 0 in register reset");
+    end else if (reg_rst_n_at_edge) begin
+      if (reg_ack && !reg_ack_seen && !reg_req_at_edge) fail("reg_ack rose without a request");
+      if (!reg_ack && reg_ack_seen && reg_req_at_edge) fail("reg_ack fell while reg_req was 1");
+    end
+    reg_ack_seen = reg_ack;
+  end
+
+  // One process runs every four-phase access, so that its code exists once.
+  // Callers wait on events rather than on expressions, because a simulator
+  // that inlines each call would otherwise evaluate every waiting expression
+  // at every step.
+  // host_acked is 1 once reg_ack was seen; a register reset abandons the access.
+  typedef struct {
+    bit write;
+    logic [31:0] address;
+    logic [31:0] data;
+  } host_request_t;
+
+  host_request_t host_queue[$];
+  int host_issued = 0;
+  int host_completed = 0;
+  event host_request;
+  event host_done;
+  logic [31:0] host_rdata = '0;
+  bit host_acked = 1'b0;
+  bit reset_in_access = 1'b0;
+
+  // With the nominal clocks reg_ack rises at the fifth edge of reg_clk after
+  // the one that samples reg_req, seen here at the sixth falling edge, and
+  // falls at the edge after the one that samples reg_req low.
+  localparam int ACK_RISE_EDGES = 6;
+  localparam int ACK_FALL_EDGES = 2;
+
+  function automatic bit gamma_beta_address(logic [31:0] address);
+    return address[31:2] >= ADDR_GAMMA_BETA[31:2] && address[31:2] < ADDR_GAMMA_BETA[31:2] + MAX_WIDTH;
+  endfunction
+
+  always @(negedge rst_n or negedge reg_rst_n) reset_in_access = 1'b1;
+
+  initial begin
+    host_request_t request;
+    int waited;
+    forever begin
+      while (host_queue.size() == 0) @(host_request);
+      request = host_queue.pop_front();
+      host_rdata = '0;
+      host_acked = 1'b0;
+      @(negedge reg_clk);
+      while (!reg_rst_n) @(negedge reg_clk);
+      host_abandoned = 1'b0;
+      // Right after a reset the synchronizers still hold the port for an
+      // edge or two, so the acknowledge timing is judged from then on.
+      reset_in_access = !rst_n || !reg_rst_n || $realtime - reset_release_time < 3.0 * REG_PERIOD_NS;
+      reg_write = request.write;
+      reg_addr = request.address;
+      reg_wdata = request.data;
+      reg_req = 1'b1;
+      request_time = $realtime;
+      request_cycle = cycle;
+      results_at_request = results_taken;
+      act_at_request = act_taken;
+      weight_at_request = weight_taken;
+      if (clear_closed_on_request) begin
+        act_closed = 1'b0;
+        weight_closed = 1'b0;
+        clear_closed_on_request = 1'b0;
+      end
+
+      waited = 0;
+      do begin
+        @(negedge reg_clk);
+        waited++;
+      end while (!reg_ack && !host_abandoned && waited < ACCESS_TIMEOUT);
+      if (!host_abandoned && !reg_ack) begin
+        fail($sformatf("no reg_ack for the %s of %08h", request.write ? "write" : "read", request.address));
+        reg_req = 1'b0;
+      end else if (!host_abandoned) begin
+        if (!reset_in_access && !gamma_beta_address(request.address) && waited != ACK_RISE_EDGES)
+          fail($sformatf("reg_ack for the %s of %08h rose %0d edges of reg_clk after reg_req was sampled, not %0d",
+                         request.write ? "write" : "read", request.address, waited - 1, ACK_RISE_EDGES - 1));
+        if (!reset_in_access && gamma_beta_address(request.address) && waited < ACK_RISE_EDGES)
+          fail($sformatf("reg_ack for the access to %08h rose after %0d edges of reg_clk", request.address, waited - 1));
+        host_acked = 1'b1;
+        ack_time = $realtime - REG_PERIOD_NS / 2.0;
+        ack_cycle = cycle;
+        results_at_ack = results_taken;
+        act_at_ack = act_taken;
+        weight_at_ack = weight_taken;
+        host_rdata = reg_rdata;
+        reg_req = 1'b0;
+
+        waited = 0;
+        forever begin
+          @(negedge reg_clk);
+          waited++;
+          if (!host_abandoned && !reg_ack && !reset_in_access && waited != ACK_FALL_EDGES)
+            fail($sformatf("reg_ack fell %0d edges of reg_clk after reg_req was dropped, not %0d", waited, ACK_FALL_EDGES));
+          if (host_abandoned || !reg_ack) break;
+          if (!request.write && reg_rdata !== host_rdata)
+            fail($sformatf("reg_rdata of %08h changed while reg_ack was 1", request.address));
+          if (waited > ACCESS_TIMEOUT) begin
+            fail($sformatf("reg_ack stays 1 after the access to %08h", request.address));
+            break;
+          end
+        end
+      end
+      host_completed++;
+      -> host_done;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [31:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit acked);
+    host_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    host_queue.push_back(request);
+    host_issued++;
+    ticket = host_issued;
+    -> host_request;
+    while (host_completed < ticket) @(host_done);
+    rdata = host_rdata;
+    acked = host_acked;
+  endtask
+
+  task automatic write_register(logic [31:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit acked;
+    reg_access(1'b1, address, data, rdata, acked);
+    if (!acked) fail($sformatf("write of %08h was not acknowledged", address));
+  endtask
+
+  task automatic read_register(logic [31:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(1'b0, address, 32'h0, data, acked);
+    if (!acked) fail($sformatf("read of %08h was not acknowledged", address));
+  endtask
+
+  task automatic expect_register(logic [31:0] address, logic [31:0] want, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== want) fail($sformatf("%s: %08h reads %08h, expected %08h", what, address, data, want));
+  endtask
+
+  // register contents as programmed
+  int model_depth = RESET_DEPTH;
+  int model_width_code = RESET_WIDTH_CODE;
+  int model_shift = 0;
+  int model_eps = 0;
+  int model_blocks = RESET_BLOCKS;
+  bit model_k_refused = 1'b0;
+  shortint gamma_model[];
+  shortint beta_model[];
+  bit gamma_beta_written[MAX_WIDTH];
+
+  function automatic void reset_register_model();
+    model_depth = RESET_DEPTH;
+    model_width_code = RESET_WIDTH_CODE;
+    model_shift = 0;
+    model_eps = 0;
+    model_blocks = RESET_BLOCKS;
+    model_k_refused = 1'b0;
+  endfunction
+
+  task automatic write_depth(logic [31:0] data);
+    write_register(ADDR_DEPTH, data);
+    if (data[17:0] < MIN_DEPTH) model_k_refused = 1'b1;
+    else begin
+      model_depth = int'(data[17:0]);
+      model_k_refused = 1'b0;
+    end
+  endtask
+
+  task automatic write_gamma_beta(int column, shortint gamma, shortint beta);
+    write_register(ADDR_GAMMA_BETA + 4 * column, {beta, gamma});
+    gamma_model[column] = gamma;
+    beta_model[column] = beta;
+    gamma_beta_written[column] = 1'b1;
+  endtask
+
+  task automatic expect_gamma_beta(int column);
+    expect_register(ADDR_GAMMA_BETA + 4 * column, {beta_model[column], gamma_model[column]},
+                    $sformatf("GAMMA_BETA column %0d", column));
+  endtask
+
+  function automatic shortint random_gamma();
+    case ($urandom_range(0, 9))
+      0: return shortint'($urandom());
+      1: return shortint'($urandom_range(0, 64)) - 32;
+      default: return shortint'($urandom_range(0, 1536)) - 512;
+    endcase
+  endfunction
+
+  function automatic shortint random_beta();
+    case ($urandom_range(0, 9))
+      0: return shortint'($urandom());
+      1: return 16'sd0;
+      default: return shortint'($urandom_range(0, 4096)) - 2048;
+    endcase
+  endfunction
+
+  task automatic load_gamma_beta(int columns);
+    for (int column = 0; column < columns; column++)
+      write_gamma_beta(column, random_gamma(), random_beta());
+  endtask
+
+  // operands
+  function automatic byte random_operand(int kind);
+    case (kind)
+      0: return byte'($urandom());
+      1: return chance(50) ? -8'sd128 : 8'sd127;
+      2: return byte'($urandom_range(0, 6)) - 3;
+      default: return 8'sd0;
+    endcase
+  endfunction
+
+  function automatic int operand_kind(bit mixed, int zero_percent);
+    int draw = $urandom_range(0, 99);
+    if (!mixed) return 0;
+    if (draw < zero_percent) return 3;
+    if (draw < 70) return 0;
+    if (draw < 88) return 1;
+    return 2;
+  endfunction
+
+  function automatic int shift_for(int depth, bit mixed);
+    int shift = ($clog2(depth) + 1) / 2 - 1;
+    if (mixed) shift += $urandom_range(0, 5);
+    if (mixed && chance(10)) shift = $urandom_range(0, 31);
+    if (shift < 0) shift = 0;
+    return shift;
+  endfunction
+
+  function automatic int random_eps();
+    case ($urandom_range(0, 3))
+      0: return 0;
+      1: return $urandom_range(0, 65535);
+      default: return $urandom_range(0, 300);
+    endcase
+  endfunction
+
+  // stream set-up and model
+  task automatic prepare_stream(stream_t s);
+    int width = width_columns(s.width_code);
+    int passes = s.blocks * width / COLS;
+    int span = passes * s.depth;
+    act_store = new[span * ROWS];
+    weight_store = new[span * COLS];
+
+    // a few rows of a block are all zero, so that their variance is 0
+    for (int lane = 0; lane < s.blocks * row_count; lane++) begin
+      bit zero_row = s.mixed_data && chance(5);
+      int block = lane / row_count;
+      int row = lane % row_count;
+      for (int pass = block * width / COLS; pass < (block + 1) * width / COLS; pass++) begin
+        int kind = zero_row ? 3 : operand_kind(s.mixed_data, 5);
+        for (int k = 0; k < s.depth; k++)
+          act_store[(pass * s.depth + k) * ROWS + row] = random_operand(kind);
+      end
+    end
+    for (int lane = 0; lane < passes * column_count; lane++) begin
+      int kind = operand_kind(s.mixed_data, 0);
+      int pass = lane / column_count;
+      int column = lane % column_count;
+      for (int k = 0; k < s.depth; k++)
+        weight_store[(pass * s.depth + k) * COLS + column] = random_operand(kind);
+    end
+
+    for (int column = 0; column < width; column++)
+      if (!gamma_beta_written[column]) fail($sformatf("bench: gamma and beta of column %0d were never written", column));
+
+    expected.delete();
+    stream_values = new[s.blocks * ROWS * width];
+    stream_stats = new[s.blocks * ROWS];
+    for (int block = 0; block < s.blocks; block++) begin
+      shortint values[];
+      row_stats_t stats[];
+      byte results[];
+      block_model(act_store, weight_store, s.depth, width, s.shift, s.eps, block, gamma_model, beta_model,
+                  values, stats, results);
+      block_transfers(results, width, expected);
+      for (int index = 0; index < ROWS * width; index++) stream_values[block * ROWS * width + index] = values[index];
+      for (int row = 0; row < stats.size(); row++) stream_stats[block * ROWS + row] = stats[row];
+    end
+
+    stream_width = width;
+    stream_passes = passes;
+    stream_depth = s.depth;
+    stream_shift = s.shift;
+    stream_eps = s.eps;
+    feed_span = span;
+    feed_total = span + TRAILING;
+    results_total = expected.size();
+    act_taken = 0;
+    weight_taken = 0;
+    results_taken = 0;
+    first_operand_cycle = -1;
+    last_operand_cycle = -1;
+    first_result_cycle = -1;
+    last_result_cycle = -1;
+  endtask
+
+  task automatic program_stream(stream_t s);
+    write_depth(s.depth);
+    write_register(ADDR_WIDTH, s.width_code);
+    write_register(ADDR_SHIFT, s.shift);
+    write_register(ADDR_EPS, s.eps);
+    write_register(ADDR_BLOCKS, s.blocks);
+    model_width_code = s.width_code;
+    model_shift = s.shift;
+    model_eps = s.eps;
+    model_blocks = s.blocks;
+  endtask
+
+  // stream timing as seen at the ports
+  longint start_request_cycle = 0;
+  longint start_ack_cycle = 0;
+  int steps_tail = -1;
+  bit operand_ports_open = 1'b1;
+
+  longint feed_on_cycle = 0;
+
+  task automatic start_feeding();
+    if (!feed_on) feed_on_cycle = cycle;
+    feed_on = 1'b1;
+  endtask
+
+  logic [31:0] start_word = START;
+
+  int stream_number = 0;
+
+  task automatic begin_stream(stream_t s);
+    bit ports_were_open = operand_ports_open;
+    stream_number++;
+    $display("stream %0d at cycle %0d: K %0d, W %0d, %0d row blocks, SHIFT %0d, EPS %0d, gaps %0d %0d %0d%%",
+             stream_number, cycle, s.depth, width_columns(s.width_code), s.blocks, s.shift, s.eps,
+             s.act_gap, s.weight_gap, s.res_gap);
+    act_gap = s.act_gap;
+    weight_gap = s.weight_gap;
+    res_gap = s.res_gap;
+    last_progress_cycle = cycle;
+    stream_running = 1'b1;
+    if (s.feed_lead > 0) begin
+      start_feeding();
+      repeat (s.feed_lead) @(negedge clk);
+    end
+
+    clear_closed_on_request = 1'b1;
+    write_register(ADDR_CONTROL, start_word);
+    start_word = START;
+    start_request_cycle = request_cycle;
+    start_ack_cycle = ack_cycle;
+
+    // what the queues took before the start
+    if (!ports_were_open && (act_at_request != 0 || weight_at_request != 0))
+      fail($sformatf("%0d activation and %0d weight transfers taken before the start", act_at_request, weight_at_request));
+    if (act_at_request > QUEUE_DEPTH || weight_at_request > QUEUE_DEPTH)
+      fail($sformatf("the queues took %0d and %0d transfers before the start", act_at_request, weight_at_request));
+    if (ports_were_open && feed_on && request_cycle - feed_on_cycle >= 20 && s.act_gap == 0 && s.weight_gap == 0 &&
+        (act_at_request != QUEUE_DEPTH || weight_at_request != QUEUE_DEPTH))
+      fail($sformatf("the queues held %0d and %0d transfers before the start, not %0d",
+                     act_at_request, weight_at_request, QUEUE_DEPTH));
+    start_feeding();
+    last_progress_cycle = cycle;
+  endtask
+
+  function automatic bit stream_busy();
+    return stream_running && (expected.size() > 0 || act_taken < feed_total || weight_taken < feed_total);
+  endfunction
+
+  function automatic bit stalled_by_bench();
+    return stall_left > 0 || (stall_at >= 0 && results_taken >= stall_at);
+  endfunction
+
+  // Wait for the stream's last result, with a transfer watchdog.
+  task automatic wait_stream();
+    while (stream_busy()) begin
+      @(negedge clk);
+      if (stalled_by_bench()) last_progress_cycle = cycle;
+      if (cycle - last_progress_cycle > PROGRESS_LIMIT) begin
+        fail($sformatf("no transfer for %0d cycles: %0d of %0d activation, %0d of %0d weight, %0d of %0d result transfers",
+                       PROGRESS_LIMIT, act_taken, feed_total, weight_taken, feed_total, results_taken, results_total));
+        stream_running = 1'b0;
+      end
+    end
+  endtask
+
+  // The status and counters once the stream has ended.
+  task automatic check_stream_end(int passes_run);
+    logic [31:0] status;
+    logic [31:0] steps;
+    logic [31:0] stalls;
+    int tail;
+    longint window_low;
+    longint window_high;
+    wait_stream();
+    if (!stream_running) return;
+    stream_running = 1'b0;
+    feed_on = 1'b0;
+    operand_ports_open = 1'b0;
+    if (act_taken != feed_total || weight_taken != feed_total)
+      fail($sformatf("the stream took %0d activation and %0d weight transfers, expected %0d", act_taken, weight_taken, feed_total));
+    repeat (8) @(negedge clk);
+
+    expect_register(ADDR_STATUS, {29'h0, model_k_refused, 1'b1, 1'b0}, "STATUS after the stream");
+    expect_register(ADDR_RESULTS, results_total, "RESULTS after the stream");
+    read_register(ADDR_STEPS, steps);
+    read_register(ADDR_STALLS, stalls);
+
+    // steps after the last transfer are the design's own, but the same for every stream
+    tail = int'(steps) - passes_run * stream_depth;
+    if (tail < TRAILING || tail > TRAILING + 3 * ROWS + COLS)
+      fail($sformatf("STEPS is %0d for %0d passes of depth %0d", steps, passes_run, stream_depth));
+    else if (steps_tail < 0) steps_tail = tail;
+    else if (tail != steps_tail)
+      fail($sformatf("STEPS is %0d: %0d steps beyond the passes, %0d in an earlier stream", steps, tail, steps_tail));
+
+    // every cycle with STATUS.busy = 1 is a step or a stall
+    window_low = last_result_cycle - start_ack_cycle - 2;
+    window_high = last_result_cycle - start_request_cycle + 4;
+    if (longint'(steps) + longint'(stalls) < window_low || longint'(steps) + longint'(stalls) > window_high)
+      fail($sformatf("STEPS %0d and STALLS %0d do not add up to the %0d to %0d cycles from start to the last result",
+                     steps, stalls, window_low, window_high));
+  endtask
+
+  // Counters read during a stream lie between their values at request and acknowledge.
+  task automatic check_counters_midstream();
+    logic [31:0] value;
+    read_register(ADDR_RESULTS, value);
+    if (stream_running && (int'(value) < results_at_request - 2 || int'(value) > results_at_ack))
+      fail($sformatf("RESULTS reads %0d during the stream, with %0d to %0d results transferred", value, results_at_request, results_at_ack));
+    read_register(ADDR_STEPS, value);
+    if (stream_running && (int'(value) > (act_at_ack < weight_at_ack ? act_at_ack : weight_at_ack) + 3 * ROWS + COLS))
+      fail($sformatf("STEPS reads %0d during the stream, with %0d and %0d transfers taken", value, act_at_ack, weight_at_ack));
+  endtask
+
+  task automatic check_busy_midstream();
+    logic [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (stream_running && results_at_ack < results_total - 2 && status !== {29'h0, model_k_refused, 1'b0, 1'b1})
+      fail($sformatf("STATUS reads %08h during the stream", status));
+  endtask
+
+  task automatic run_stream(stream_t s);
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    check_stream_end(stream_passes);
+  endtask
+
+  // Stop during row block `block`; the stream then ends after it.
+  task automatic stop_in_block(int block, logic [31:0] stop_word);
+    int per_block = stream_width / COLS * stream_depth;
+    int begun;
+    int window_low;
+    int window_high;
+    while (stream_running && act_taken < block * per_block + per_block / 4) @(negedge clk);
+    write_register(ADDR_CONTROL, stop_word);
+    window_low = (act_at_request < weight_at_request ? act_at_request : weight_at_request) - 2 * QUEUE_DEPTH;
+    window_high = (act_at_ack > weight_at_ack ? act_at_ack : weight_at_ack) + 2 * QUEUE_DEPTH;
+    if (window_low < block * per_block + ROWS + QUEUE_DEPTH || window_high >= (block + 1) * per_block)
+      fail($sformatf("bench: the stop landed between transfers %0d and %0d, too near the edge of row block %0d",
+                     window_low, window_high, block));
+    begun = block + 1;
+    feed_total = begun * per_block + TRAILING;
+    while (expected.size() > begun * stream_width * ROWS / 2 - (results_taken)) void'(expected.pop_back());
+    results_total = begun * stream_width * ROWS / 2;
+    stream_passes = begun * stream_width / COLS;
+  endtask
+
+  // random stream within the small sizes
+  function automatic stream_t random_stream(int max_width_code, int max_blocks);
+    stream_t s;
+    s.depth = chance(70) ? $urandom_range(MIN_DEPTH, 40) : $urandom_range(41, 96);
+    s.width_code = $urandom_range(0, max_width_code);
+    s.blocks = $urandom_range(1, max_blocks);
+    s.shift = shift_for(s.depth, 1'b1);
+    s.eps = random_eps();
+    s.act_gap = chance(30) ? 0 : $urandom_range(0, 60);
+    s.weight_gap = chance(30) ? 0 : $urandom_range(0, 60);
+    s.res_gap = chance(30) ? 0 : $urandom_range(0, 60);
+    s.mixed_data = 1'b1;
+    s.feed_lead = chance(50) ? $urandom_range(1, 30) : 0;
+    return s;
+  endfunction
+
+  function automatic stream_t steady_stream(int depth, int width_code, int blocks);
+    stream_t s;
+    s.depth = depth;
+    s.width_code = width_code;
+    s.blocks = blocks;
+    s.shift = shift_for(depth, 1'b0);
+    s.eps = $urandom_range(0, 255);
+    s.act_gap = 0;
+    s.weight_gap = 0;
+    s.res_gap = 0;
+    s.mixed_data = 1'b0;
+    s.feed_lead = 0;
+    return s;
+  endfunction
+
+  // resets
+  task automatic compute_reset();
+    compute_reset_time = $realtime;
+    rst_n = 1'b0;
+    repeat (COMPUTE_RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset();
+    register_reset_time = $realtime;
+    reg_rst_n = 1'b0;
+    repeat (REGISTER_RESET_CYCLES) @(posedge reg_clk);
+    #(REG_PERIOD_NS * 0.41);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    fork
+      compute_reset();
+      register_reset();
+    join
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    @(negedge reg_clk);
+  endtask
+
+  // workload runs
+  task automatic print_figures(int passes, int depth);
+    real macs = real'(passes) * real'(depth) * real'(ROWS * COLS);
+    real operand_cycles = real'(last_operand_cycle - first_operand_cycle + 1);
+    real result_cycles = real'(last_result_cycle - first_result_cycle + 1);
+    $display("operand transfers from cycle %0d to %0d, results from %0d to %0d",
+             first_operand_cycle, last_operand_cycle, first_result_cycle, last_result_cycle);
+    $display("FIGURE macs_per_cycle %.2f", macs / operand_cycles);
+    $display("FIGURE results_per_cycle %.3f", 2.0 * real'(results_total) / result_cycles);
+  endtask
+
+  task automatic test_steady(int width_code, int blocks);
+    stream_t s = steady_stream(ROWS * 16, width_code, blocks);
+    load_gamma_beta(width_columns(width_code));
+    run_stream(s);
+    print_figures(s.blocks * width_columns(width_code) / COLS, s.depth);
+  endtask
+
+  // K = R + 1 and a refused K = R
+  task automatic test_depth();
+    stream_t s;
+    load_gamma_beta(64);
+    s = steady_stream(MIN_DEPTH, 0, 3);
+    s.mixed_data = 1'b1;
+    s.act_gap = 10;
+    s.weight_gap = 10;
+    s.res_gap = 10;
+    run_stream(s);
+
+    write_depth(MIN_DEPTH - 1);
+    expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a write of R");
+    expect_register(ADDR_STATUS, 32'h6, "STATUS after a refused K");
+
+    // the refused value must not reach the stream
+    s = steady_stream(MIN_DEPTH, 0, 2);
+    s.mixed_data = 1'b1;
+    write_register(ADDR_WIDTH, s.width_code);
+    write_register(ADDR_BLOCKS, s.blocks);
+    write_register(ADDR_SHIFT, s.shift);
+    write_register(ADDR_EPS, s.eps);
+    prepare_stream(s);
+    begin_stream(s);
+    check_stream_end(stream_passes);
+
+    write_depth(32'h0004_0000 | (MIN_DEPTH + 1));
+    expect_register(ADDR_DEPTH, MIN_DEPTH + 1, "K after a write above 262,143");
+    expect_register(ADDR_STATUS, 32'h2, "STATUS after an accepted K");
+    s = random_stream(0, 1);
+    s.depth = MIN_DEPTH + 1;
+    run_stream(s);
+  endtask
+
+  // res_ready low for 1,000 cycles while column block 3 of row block 0 is
+  // read, so that row block 2 writes SRAM 0 as the reader returns to it
+  task automatic stall_in_column_block();
+    stream_t s = steady_stream(ROWS * 16, 2, 3);
+    program_stream(s);
+    prepare_stream(s);
+    stall_at = 3 * PAIRS * ROWS + 2 * ROWS;
+    stall_cycles = 1000;
+    begin_stream(s);
+    check_stream_end(stream_passes);
+  endtask
+
+  // a long stall fills the buffers and stops the operands
+  task automatic stall_to_full_buffers();
+    stream_t s = steady_stream(64, 0, 4);
+    int act_mark;
+    program_stream(s);
+    prepare_stream(s);
+    stall_at = 0;
+    stall_cycles = 1600;
+    begin_stream(s);
+    while (stream_running && !(stall_left > 0 && stall_left < 400)) @(negedge clk);
+    act_mark = act_taken;
+    while (stream_running && stall_left > 0) @(negedge clk);
+    if (act_taken != act_mark || act_taken >= feed_total)
+      fail($sformatf("operands still taken late in a stall of %0d cycles (%0d then %0d of %0d)",
+                     stall_cycles, act_mark, act_taken, feed_total));
+    check_stream_end(stream_passes);
+  endtask
+
+  // random gaps and configurations, with register traffic during the streams
+  task automatic midstream_traffic(stream_t s);
+    int width = width_columns(s.width_code);
+    while (stream_busy()) begin
+      case ($urandom_range(0, 7))
+        0: check_busy_midstream();
+        1: check_counters_midstream();
+        2: begin
+          // configuration written now belongs to the next stream
+          write_register(ADDR_SHIFT, $urandom_range(0, 31));
+          write_register(ADDR_EPS, $urandom_range(0, 65535));
+          write_register(ADDR_WIDTH, $urandom_range(0, 3));
+          write_register(ADDR_BLOCKS, $urandom_range(1, 4));
+          write_depth($urandom_range(MIN_DEPTH, 300));
+        end
+        3: write_register(ADDR_CONTROL, START);
+        4: if (width < MAX_WIDTH) write_gamma_beta($urandom_range(width, MAX_WIDTH - 1), random_gamma(), random_beta());
+        5: begin
+          int column = $urandom_range(0, width - 1);
+          write_gamma_beta(column, gamma_model[column], beta_model[column]);
+        end
+        6: expect_gamma_beta($urandom_range(0, width - 1));
+        default: repeat ($urandom_range(1, 200)) @(negedge clk);
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    stream_t s;
+    load_gamma_beta(128);
+    for (int number = 0; number < 3; number++) begin
+      s = random_stream(1, 2);
+      program_stream(s);
+      prepare_stream(s);
+      begin_stream(s);
+      midstream_traffic(s);
+      check_stream_end(stream_passes);
+    end
+
+    // stop during the second row block of three
+    s = random_stream(1, 3);
+    s.width_code = 1;
+    s.depth = 24;
+    s.blocks = 3;
+    s.act_gap = 20;
+    s.weight_gap = 20;
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    stop_in_block(1, STOP);
+    midstream_traffic(s);
+    check_stream_end(stream_passes);
+  endtask
+
+  // register file
+  task automatic test_registers();
+    logic [31:0] unmapped[$] = '{32'h0000_001C, 32'h0000_002C, 32'h0000_0FFC, 32'h0000_1800,
+                                 32'h0000_2000, 32'h8000_0008, 32'h0010_1000, 32'hFFFF_FFFC};
+    logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    int words[$] = '{8, 16, 32, 63};
+    logic [31:0] data;
+    stream_t s;
+
+    // reset values
+    expect_register(ADDR_CONTROL, 0, "CONTROL after reset");
+    expect_register(ADDR_STATUS, 0, "STATUS after reset");
+    expect_register(ADDR_DEPTH, RESET_DEPTH, "K after reset");
+    expect_register(ADDR_WIDTH, RESET_WIDTH_CODE, "WIDTH after reset");
+    expect_register(ADDR_SHIFT, 0, "SHIFT after reset");
+    expect_register(ADDR_EPS, 0, "EPS after reset");
+    expect_register(ADDR_BLOCKS, RESET_BLOCKS, "BLOCKS after reset");
+    expect_register(ADDR_STEPS, 0, "STEPS after reset");
+    expect_register(ADDR_RESULTS, 0, "RESULTS after reset");
+    expect_register(ADDR_STALLS, 0, "STALLS after reset");
+    foreach (unmapped[index]) expect_register(unmapped[index], 0, "unmapped address");
+
+    // every bit both ways, reserved bits read 0
+    foreach (patterns[index]) begin
+      logic [31:0] pattern = patterns[index];
+      write_depth(pattern);
+      write_register(ADDR_WIDTH, pattern);
+      write_register(ADDR_SHIFT, pattern);
+      write_register(ADDR_EPS, pattern);
+      write_register(ADDR_BLOCKS, pattern);
+      expect_register(ADDR_DEPTH, model_depth, "K pattern");
+      expect_register(ADDR_WIDTH, {30'h0, pattern[1:0]}, "WIDTH pattern");
+      expect_register(ADDR_SHIFT, {27'h0, pattern[4:0]}, "SHIFT pattern");
+      expect_register(ADDR_EPS, {16'h0, pattern[15:0]}, "EPS pattern");
+      expect_register(ADDR_BLOCKS, {16'h0, pattern[15:0]}, "BLOCKS pattern");
+      expect_register(ADDR_STATUS, {29'h0, model_k_refused, 2'b00}, "STATUS pattern");
+    end
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_STEPS, 32'hFFFF_FFFF);
+    write_register(ADDR_RESULTS, 32'hFFFF_FFFF);
+    write_register(ADDR_STALLS, 32'hFFFF_FFFF);
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFC);
+    expect_register(ADDR_STATUS, {29'h0, model_k_refused, 2'b00}, "STATUS is read-only");
+    expect_register(ADDR_STEPS, 0, "STEPS is read-only");
+    expect_register(ADDR_RESULTS, 0, "RESULTS is read-only");
+    expect_register(ADDR_STALLS, 0, "STALLS is read-only");
+    expect_register(ADDR_CONTROL, 0, "CONTROL reads 0");
+
+    // K limits
+    write_depth(MIN_DEPTH);
+    expect_register(ADDR_DEPTH, MIN_DEPTH, "K at its minimum");
+    expect_register(ADDR_STATUS, 0, "k_refused cleared by an accepted K");
+    write_depth(MIN_DEPTH - 1);
+    expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a refused write");
+    expect_register(ADDR_STATUS, 32'h4, "k_refused after a write of R");
+    write_depth(1);
+    expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a write of 1");
+    write_depth(32'h0003_FFFF);
+    expect_register(ADDR_DEPTH, 32'h0003_FFFF, "K at its maximum");
+    expect_register(ADDR_STATUS, 0, "k_refused after the maximum K");
+    write_depth(32'hFFFC_0100);
+    expect_register(ADDR_DEPTH, 32'h100, "K above 262,143 keeps bits 17:0");
+
+    // address bits 1:0 are ignored, and nothing answers outside the map
+    write_depth(32'd300);
+    write_register(ADDR_DEPTH | 32'h3, 32'd500);
+    model_depth = 500;
+    expect_register(ADDR_DEPTH | 32'h1, 500, "K through byte address 0x9");
+    write_register(ADDR_SHIFT | 32'h2, 32'd7);
+    expect_register(ADDR_SHIFT, 7, "SHIFT through byte address 0x12");
+    write_gamma_beta(0, 16'sh1234, 16'sh0567);
+    foreach (unmapped[index]) write_register(unmapped[index], 32'h0001_0077);
+    expect_gamma_beta(0);
+    expect_register(ADDR_DEPTH, 500, "K after writes outside the map");
+    expect_register(ADDR_SHIFT, 7, "SHIFT after writes outside the map");
+    expect_register(ADDR_BLOCKS, {16'h0, patterns[patterns.size() - 1][15:0]}, "BLOCKS after writes outside the map");
+    foreach (unmapped[index]) expect_register(unmapped[index], 0, "unmapped address after a write");
+
+    // gamma and beta: every slot of the first eight words of the 64x256
+    // SRAM, and words on each address bit
+    for (int column = 0; column < word_count; column++) write_gamma_beta(column, random_gamma(), random_beta());
+    foreach (words[index]) write_gamma_beta(8 * words[index] + index, shortint'($urandom()), shortint'($urandom()));
+    write_gamma_beta(MAX_WIDTH - 1, 16'sh7FFF, -16'sh8000);
+    for (int column = 0; column < word_count; column += 3) expect_gamma_beta(column);
+    foreach (words[index]) expect_gamma_beta(8 * words[index] + index);
+    write_gamma_beta(8 * 5 + 5, -16'sh8000, 16'sh7FFF);
+    expect_gamma_beta(8 * 5 + 5);
+    expect_gamma_beta(8 * 5 + 4);
+    expect_gamma_beta(8 * 5 + 6);
+    expect_register(ADDR_GAMMA_BETA + 4 * (MAX_WIDTH - 1) + 3, {beta_model[MAX_WIDTH - 1], gamma_model[MAX_WIDTH - 1]},
+                    "GAMMA_BETA through the last byte address");
+
+    // a stop while idle does nothing, a start while busy is ignored,
+    // and configuration written during a stream waits for the next one
+    write_register(ADDR_CONTROL, STOP);
+    s = steady_stream(24, 0, 2);
+    s.mixed_data = 1'b1;
+    s.res_gap = 30;
+    s.feed_lead = 24;
+    program_stream(s);
+    write_depth(MIN_DEPTH - 2);
+    prepare_stream(s);
+    begin_stream(s);
+    check_busy_midstream();
+    expect_register(ADDR_RESULTS, 0, "RESULTS restarts at a start");
+    write_register(ADDR_CONTROL, START);
+    write_register(ADDR_CONTROL, 0);
+    write_depth(77);
+    write_register(ADDR_WIDTH, 2);
+    write_register(ADDR_SHIFT, 30);
+    write_register(ADDR_EPS, 12345);
+    write_register(ADDR_BLOCKS, 9);
+    check_stream_end(stream_passes);
+    expect_register(ADDR_DEPTH, 77, "K written during the stream");
+    expect_register(ADDR_WIDTH, 2, "WIDTH written during the stream");
+    expect_register(ADDR_SHIFT, 30, "SHIFT written during the stream");
+    expect_register(ADDR_EPS, 12345, "EPS written during the stream");
+    expect_register(ADDR_BLOCKS, 9, "BLOCKS written during the stream");
+
+    // BLOCKS = 0 restarts the counters and finishes at once
+    write_register(ADDR_BLOCKS, 0);
+    model_blocks = 0;
+    write_register(ADDR_CONTROL, START);
+    repeat (20) @(negedge clk);
+    expect_register(ADDR_STATUS, {29'h0, model_k_refused, 1'b1, 1'b0}, "STATUS after a start with BLOCKS = 0");
+    expect_register(ADDR_STEPS, 0, "STEPS after a start with BLOCKS = 0");
+    expect_register(ADDR_RESULTS, 0, "RESULTS after a start with BLOCKS = 0");
+    expect_register(ADDR_STALLS, 0, "STALLS after a start with BLOCKS = 0");
+
+    // start and stop together: a start while idle, a stop while busy
+    s = steady_stream(64, 0, 2);
+    s.mixed_data = 1'b1;
+    program_stream(s);
+    prepare_stream(s);
+    start_word = START | STOP;
+    begin_stream(s);
+    stop_in_block(0, START | STOP);
+    check_stream_end(stream_passes);
+    expect_register(ADDR_BLOCKS, 2, "BLOCKS after a stop");
+
+    // the next stream runs whole, the counters restart
+    s = steady_stream(24, 0, 1);
+    s.mixed_data = 1'b1;
+    run_stream(s);
+  endtask
+
+  // resets in mid-traffic
+  task automatic test_resets();
+    stream_t s;
+    load_gamma_beta(64);
+
+    // a compute reset alone ends the stream, the registers return to reset
+    // values, and the first cycle after it takes a request and a transfer
+    s = random_stream(0, 3);
+    s.depth = 32;
+    s.blocks = 3;
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    while (results_taken < 40 && stream_busy()) @(negedge clk);
+    if (!stream_busy()) fail("bench: the stream ended before the compute reset");
+    @(posedge clk);
+    #(period_ns * 0.61);
+    s = random_stream(0, 2);
+    s.act_gap = 0;
+    s.weight_gap = 0;
+    s.feed_lead = 0;
+    fork
+      compute_reset();
+    join_none
+    #(0.01);
+    prepare_stream(s);
+    wait (rst_n === 1'b1);
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    start_feeding();
+    expect_register(ADDR_DEPTH, RESET_DEPTH, "K in the first access after a compute reset");
+    expect_register(ADDR_STATUS, 0, "STATUS after a compute reset");
+    expect_register(ADDR_RESULTS, 0, "RESULTS after a compute reset");
+    expect_register(ADDR_STEPS, 0, "STEPS after a compute reset");
+    expect_register(ADDR_WIDTH, RESET_WIDTH_CODE, "WIDTH after a compute reset");
+    expect_register(ADDR_BLOCKS, RESET_BLOCKS, "BLOCKS after a compute reset");
+    expect_gamma_beta(17);
+    program_stream(s);
+    begin_stream(s);
+    check_stream_end(stream_passes);
+
+    // a register reset alone leaves the stream alone
+    s = random_stream(0, 2);
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    repeat (100) @(negedge clk);
+    fork
+      begin
+        logic [31:0] status;
+        bit acked;
+        reg_access(1'b0, ADDR_STATUS, 0, status, acked);
+      end
+      begin
+        @(posedge reg_req);
+        #(REG_PERIOD_NS * 1.3);
+        register_reset();
+      end
+    join
+    check_busy_midstream();
+    check_counters_midstream();
+    check_stream_end(stream_passes);
+
+    // both resets together in mid-traffic
+    s = random_stream(0, 3);
+    s.depth = 40;
+    s.blocks = 3;
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    while (results_taken < 100 && stream_busy()) @(negedge clk);
+    if (!stream_busy()) fail("bench: the stream ended before the resets");
+    #(period_ns * 0.23);
+    fork
+      compute_reset();
+      register_reset();
+    join
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    expect_register(ADDR_STATUS, 0, "STATUS after both resets");
+    expect_register(ADDR_DEPTH, RESET_DEPTH, "K after both resets");
+    expect_register(ADDR_STALLS, 0, "STALLS after both resets");
+    s = random_stream(0, 2);
+    s.feed_lead = 0;
+    run_stream(s);
+  endtask
+
+  // Each reset asserted at each phase of a register read and write.
+  // kind 0: rst_n alone, 1: reg_rst_n alone, 2: both
+  int sweep_cases = 0;
+
+  task automatic handshake_case(int kind, bit write, real delay_ns);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    bit acked;
+    int old_depth = 100 + sweep_cases % 50;
+    int written = 1000 + sweep_cases;
+    realtime reset_time;
+    realtime request_at;
+    bit ack_at_reset;
+    bit req_unseen;
+    bit after_ack;
+    sweep_cases++;
+
+    write_depth(old_depth);
+    reset_time = 0;
+    fork
+      reg_access(write, ADDR_DEPTH, written, rdata, acked);
+      begin
+        @(posedge reg_req);
+        request_at = $realtime;
+        #(delay_ns);
+        reset_time = $realtime;
+        ack_at_reset = reg_ack;
+        if (kind == 0) compute_reset();
+        else if (kind == 1) register_reset();
+        else fork
+          compute_reset();
+          register_reset();
+        join
+      end
+    join
+    wait (rst_n && reg_rst_n);
+    req_unseen = reset_time < request_at + REG_PERIOD_NS / 2.0;
+    after_ack = acked && reset_time > ack_time;
+
+    // the first access after the reset
+    read_register(ADDR_DEPTH, readback);
+
+    if (kind == 0) begin
+      if (!acked) fail($sformatf("access not completed across a compute reset %.2f ns into it", delay_ns));
+      if (write) begin
+        if (req_unseen && readback != written)
+          fail($sformatf("write before the compute reset (%.2f ns) left K at %0d", delay_ns, readback));
+        else if (after_ack && readback != RESET_DEPTH)
+          fail($sformatf("write acknowledged before the compute reset (%.2f ns) left K at %0d", delay_ns, readback));
+        else if (readback != written && readback != RESET_DEPTH)
+          fail($sformatf("K is %0d after a write across a compute reset (%.2f ns)", readback, delay_ns));
+      end else begin
+        if (req_unseen && rdata != RESET_DEPTH)
+          fail($sformatf("read before the compute reset (%.2f ns) returned %0d", delay_ns, rdata));
+        else if (after_ack && rdata != old_depth)
+          fail($sformatf("read acknowledged before the compute reset (%.2f ns) returned %0d", delay_ns, rdata));
+        else if (rdata != old_depth && rdata != RESET_DEPTH)
+          fail($sformatf("read across a compute reset (%.2f ns) returned %0d", delay_ns, rdata));
+        if (readback != RESET_DEPTH) fail($sformatf("K is %0d after a compute reset", readback));
+      end
+    end else if (kind == 1) begin
+      if (write) begin
+        if (req_unseen && readback != old_depth)
+          fail($sformatf("write lost to a register reset (%.2f ns) still set K to %0d", delay_ns, readback));
+        else if ((ack_at_reset || after_ack) && readback != written)
+          fail($sformatf("write acknowledged before a register reset (%.2f ns) left K at %0d", delay_ns, readback));
+        else if (readback != old_depth && readback != written)
+          fail($sformatf("K is %0d after a write abandoned by a register reset (%.2f ns)", readback, delay_ns));
+      end else if (readback != old_depth)
+        fail($sformatf("K is %0d after a read abandoned by a register reset", readback));
+    end else begin
+      if (readback != RESET_DEPTH && !(write && readback == written && !req_unseen))
+        fail($sformatf("K is %0d after both resets %.2f ns into a %s", readback, delay_ns, write ? "write" : "read"));
+    end
+    model_depth = int'(readback);
+  endtask
+
+  // The delays step through the handshake at a pitch that shares no
+  // multiple with either clock, so each case meets both at a new phase.
+  task automatic test_handshake();
+    for (int kind = 0; kind < 3; kind++)
+      for (int write = 0; write < 2; write++)
+        for (real delay = 0.13; delay < 38.0; delay += (kind == 2 ? 4.73 : 2.91))
+          handshake_case(kind, write[0], delay);
+    $display("%0d resets across register accesses", sweep_cases);
+  endtask
+
+  // watchdog
+  initial begin
+    #(1.0e6);
+    fail("watchdog: the run did not finish");
+    finish_bench();
+  end
+
+  initial begin
+    int seed;
+    gamma_model = new[MAX_WIDTH];
+    beta_model = new[MAX_WIDTH];
+    foreach (gamma_beta_written[column]) gamma_beta_written[column] = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    // Both resets fall just after time 0, so that the reset synchronizers
+    // see an asserting edge whatever state the design starts in.
+    #(0.1);
+    power_up();
+
+    case (test_name)
+      "workload": begin
+        test_steady(3, 4);
+        stall_in_column_block();
+      end
+      "w64": begin
+        test_steady(0, 8);
+        stall_to_full_buffers();
+      end
+      "depth": test_depth();
+      "random": test_random();
+      "registers": test_registers();
+      "resets": test_resets();
+      "handshake": test_handshake();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(negedge clk);
+    finish_bench();
+  end
+
+endmodule
