@@ -80,8 +80,7 @@ package gemm_model_pkg;
     longint t;
     longint h;
     highest = 0;
-    for (int bit_index = 0; bit_index < 63; bit_index++)
-      if (v[bit_index]) highest = bit_index;
+    while ((v >>> (highest + 1)) != 0) highest++;
     even = highest & ~1;
     e = even / 2;
     if (even <= 14) mq = v <<< (14 - even);
@@ -127,7 +126,9 @@ package gemm_model_pkg;
   endfunction
 
   // One row block: requantized values, then statistics and results.
-  // values and results are indexed row x width + column.
+  // values and results are indexed row x width + column. The loops run over
+  // array sizes rather than constants, which keeps simulators from unrolling
+  // them at every call.
   function automatic void block_model(const ref byte act[], const ref byte weight[],
                                       input int depth, input int width, input int shift, input int eps,
                                       input int block, const ref shortint gamma[], const ref shortint beta[],
@@ -136,12 +137,12 @@ package gemm_model_pkg;
     values = new[ROWS * width];
     results = new[ROWS * width];
     stats = new[ROWS];
-    for (int pass = 0; pass < passes; pass++)
-      for (int row = 0; row < ROWS; row++)
-        for (int column = 0; column < COLS; column++)
-          values[row * width + pass * COLS + column] =
-            requantize(accumulate(act, weight, depth, block * passes + pass, row, column), shift);
-    for (int row = 0; row < ROWS; row++) begin
+    for (int index = 0; index < values.size(); index++) begin
+      int row = index / width;
+      int column = index % width;
+      values[index] = requantize(accumulate(act, weight, depth, block * passes + column / COLS, row, column % COLS), shift);
+    end
+    for (int row = 0; row < stats.size(); row++) begin
       longint sum = 0;
       longint sumsq = 0;
       for (int column = 0; column < width; column++) begin
@@ -150,18 +151,20 @@ package gemm_model_pkg;
         sumsq += x * x;
       end
       stats[row] = row_statistics(sum, sumsq, width, eps);
-      for (int column = 0; column < width; column++)
-        results[row * width + column] = normalize(values[row * width + column], stats[row], gamma[column], beta[column]);
     end
+    for (int index = 0; index < results.size(); index++)
+      results[index] = normalize(values[index], stats[index / width], gamma[index % width], beta[index % width]);
   endfunction
 
   // result transfers of one row block, in drain order
   function automatic void block_transfers(const ref byte results[], input int width, ref logic [15:0] transfers[$]);
-    for (int pass = 0; pass < width / COLS; pass++)
-      for (int pair = 0; pair < PAIRS; pair++)
-        for (int row = ROWS - 1; row >= 0; row--)
-          transfers.push_back({results[row * width + pass * COLS + 2 * pair + 1],
-                               results[row * width + pass * COLS + 2 * pair]});
+    for (int index = 0; index < results.size() / 2; index++) begin
+      int pass = index / (PAIRS * ROWS);
+      int pair = (index / ROWS) % PAIRS;
+      int row = ROWS - 1 - index % ROWS;
+      int column = pass * COLS + 2 * pair;
+      transfers.push_back({results[row * width + column + 1], results[row * width + column]});
+    end
   endfunction
 
 endpackage
