@@ -45,7 +45,8 @@
       "+test=random +seed=15",
       "+test=w64 +seed=12",
       "+test=depth +seed=13",
-      "+test=resets +seed=18 +verilator+rand+reset+2",
+      "+test=resets +seed=18",
+      "+test=power_up +seed=20 +verilator+rand+reset+2",
       "+test=handshake +seed=19",
       "+test=workload +seed=11"
     ]

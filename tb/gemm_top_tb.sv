@@ -28,7 +28,7 @@ module gemm_top_tb;
   localparam int RESET_DEPTH = 256;
   localparam int RESET_WIDTH_CODE = 3;
   localparam int RESET_BLOCKS = 1;
-  localparam int MIN_DEPTH = ROWS + 1;
+  localparam int MIN_DEPTH = (ROWS + COLS) / 2;
 
   // minimum reset lengths
   localparam int COMPUTE_RESET_CYCLES = 16;
@@ -839,22 +839,23 @@ module gemm_top_tb;
     check_stream_end(stream_passes);
   endtask
 
-  // Stop during row block `block`; the stream then ends after it.
+  // Stop during row block `block`; the stream then ends after it. A row
+  // block has begun once either port took its first transfer.
   task automatic stop_in_block(int block, logic [31:0] stop_word);
     int per_block = stream_width / COLS * stream_depth;
     int begun;
-    int window_low;
-    int window_high;
+    int taken_at_request;
+    int taken_at_ack;
     while (stream_running && act_taken < block * per_block + per_block / 4) @(negedge clk);
     write_register(ADDR_CONTROL, stop_word);
-    window_low = (act_at_request < weight_at_request ? act_at_request : weight_at_request) - 2 * QUEUE_DEPTH;
-    window_high = (act_at_ack > weight_at_ack ? act_at_ack : weight_at_ack) + 2 * QUEUE_DEPTH;
-    if (window_low < block * per_block + ROWS + QUEUE_DEPTH || window_high >= (block + 1) * per_block)
-      fail($sformatf("bench: the stop landed between transfers %0d and %0d, too near the edge of row block %0d",
-                     window_low, window_high, block));
+    taken_at_request = act_at_request > weight_at_request ? act_at_request : weight_at_request;
+    taken_at_ack = act_at_ack > weight_at_ack ? act_at_ack : weight_at_ack;
+    if ((block > 0 && taken_at_request <= block * per_block) || taken_at_ack > (block + 1) * per_block)
+      fail($sformatf("bench: the stop landed between transfers %0d and %0d, not inside row block %0d",
+                     taken_at_request, taken_at_ack, block));
     begun = block + 1;
     feed_total = begun * per_block + TRAILING;
-    while (expected.size() > begun * stream_width * ROWS / 2 - (results_taken)) void'(expected.pop_back());
+    while (expected.size() > begun * stream_width * ROWS / 2 - results_taken) void'(expected.pop_back());
     results_total = begun * stream_width * ROWS / 2;
     stream_passes = begun * stream_width / COLS;
   endtask
@@ -935,7 +936,7 @@ module gemm_top_tb;
     print_figures(s.blocks * width_columns(width_code) / COLS, s.depth);
   endtask
 
-  // K = R + 1 and a refused K = R
+  // the smallest accepted K, and refused smaller ones
   task automatic test_depth();
     stream_t s;
     load_gamma_beta(64);
@@ -946,12 +947,15 @@ module gemm_top_tb;
     s.res_gap = 10;
     run_stream(s);
 
-    write_depth(MIN_DEPTH - 1);
+    write_depth(ROWS);
     expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a write of R");
     expect_register(ADDR_STATUS, 32'h6, "STATUS after a refused K");
+    write_depth(ROWS + 1);
+    write_depth(MIN_DEPTH - 1);
+    expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a write just below the smallest");
 
-    // the refused value must not reach the stream
-    s = steady_stream(MIN_DEPTH, 0, 2);
+    // the refused values must not reach the stream
+    s = steady_stream(MIN_DEPTH, 0, 3);
     s.mixed_data = 1'b1;
     write_register(ADDR_WIDTH, s.width_code);
     write_register(ADDR_BLOCKS, s.blocks);
@@ -1199,6 +1203,20 @@ module gemm_top_tb;
     run_stream(s);
   endtask
 
+  // from a random start: outputs in reset, reset values, one stream
+  task automatic test_power_up();
+    stream_t s;
+    expect_register(ADDR_STATUS, 0, "STATUS after power-up");
+    expect_register(ADDR_DEPTH, RESET_DEPTH, "K after power-up");
+    expect_register(ADDR_WIDTH, RESET_WIDTH_CODE, "WIDTH after power-up");
+    expect_register(ADDR_BLOCKS, RESET_BLOCKS, "BLOCKS after power-up");
+    expect_register(ADDR_RESULTS, 0, "RESULTS after power-up");
+    load_gamma_beta(64);
+    s = random_stream(0, 1);
+    s.depth = MIN_DEPTH;
+    run_stream(s);
+  endtask
+
   // resets in mid-traffic
   task automatic test_resets();
     stream_t s;
@@ -1406,6 +1424,7 @@ module gemm_top_tb;
       "random": test_random();
       "registers": test_registers();
       "resets": test_resets();
+      "power_up": test_power_up();
       "handshake": test_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
