@@ -80,7 +80,7 @@ set setup(max_skew) 40
 # repair
 set setup(hold_margin) 10
 set setup(setup_margin) 5
-set setup(eco_hold_margin) 5
+set setup(eco_hold_margin) 15
 
 # views of the macros, at each corner beside the kit's cells
 # The first cell library read sets the time unit, so the macros' Liberty
