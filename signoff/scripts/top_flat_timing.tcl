@@ -1,9 +1,10 @@
 # flat timing across the hierarchy: the top's and the tile's final netlists
 # linked as one design, each with its own extracted parasitics (the tile's
 # read once for each of the 16 instances), timed in the func mode at the slow
-# and fast corners. It fails on any negative setup or hold slack, and gives
-# the worst slack of the accumulate loop, accumulator to accumulator inside
-# an element. The netlists and parasitics are those of a sign-off run of each
+# and fast corners. It fails on any negative setup or hold slack between
+# registers, and gives the worst slack of the accumulate loop, accumulator to
+# accumulator inside an element. The port budgets are left to the sign-off,
+# which counts them from the mean arrival at the top's own registers. The netlists and parasitics are those of a sign-off run of each
 # level: FLAT_TOP_RUN and FLAT_TILE_RUN (default build/signoff/gemm_top and
 # build/signoff/gemm_tile).
 set check top_flat_timing
@@ -85,8 +86,9 @@ if {[llength $accumulators] < 16 * 32 * 32} { fail "only [llength $accumulators]
 set loop_from [get_pins -of_objects $accumulators -filter "direction == output"]
 set loop_to [get_pins -of_objects $accumulators -filter "direction == input && name == D"]
 
+set registers [all_registers -edge_triggered]
 foreach kind {max min} {
-    set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
+    set path [lindex [find_timing_paths -path_delay $kind -from $registers -to $registers -group_path_count 1 -sort_by_slack] 0]
     set slack($kind) [get_property $path slack]
     set endpoint($kind) [string map {" " ""} [get_full_name [get_property $path endpoint]]]
     set path [lindex [find_timing_paths -path_delay $kind -from $loop_from -to $loop_to -group_path_count 1 -sort_by_slack] 0]
