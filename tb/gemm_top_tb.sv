@@ -20,9 +20,6 @@ module gemm_top_tb;
 
   localparam logic [31:0] START = 32'h1;
   localparam logic [31:0] STOP = 32'h2;
-  localparam int STATUS_BUSY = 0;
-  localparam int STATUS_DONE = 1;
-  localparam int STATUS_K_REFUSED = 2;
 
   // reset values
   localparam int RESET_DEPTH = 256;
@@ -135,7 +132,6 @@ module gemm_top_tb;
   logic rst_n_at_edge = 1'b1;
   logic rst_n_edge_before = 1'b1;
   logic reg_rst_n_at_edge = 1'b1;
-  logic reg_rst_n_edge_before = 1'b1;
   logic reg_req_at_edge = 1'b0;
   realtime reset_release_time = 0;
   realtime compute_reset_time = -1.0;
@@ -149,7 +145,6 @@ module gemm_top_tb;
   end
 
   always @(posedge reg_clk) begin
-    reg_rst_n_edge_before = reg_rst_n_at_edge;
     reg_rst_n_at_edge = reg_rst_n || register_reset_time == $realtime;
     reg_req_at_edge = reg_req;
   end
@@ -274,8 +269,6 @@ module gemm_top_tb;
   int stream_width = 64;
   int stream_passes = 0;
   int stream_depth = 0;
-  int stream_shift = 0;
-  int stream_eps = 0;
   bit stream_running = 1'b0;
   int results_taken = 0;
   int results_total = 0;
@@ -287,7 +280,6 @@ module gemm_top_tb;
   int stall_at = -1;
   int stall_cycles = 0;
   int stall_left = 0;
-  longint stall_start_cycle = -1;
 
   function automatic void report_result(logic [15:0] data, logic [15:0] want);
     int per_block = stream_width * ROWS / 2;
@@ -334,7 +326,6 @@ module gemm_top_tb;
       res_ready = 1'b0;
     end else if (stream_running && stall_at >= 0 && results_taken >= stall_at) begin
       stall_left = stall_cycles - 1;
-      stall_start_cycle = cycle;
       stall_at = -1;
       res_ready = 1'b0;
     end else begin
@@ -535,10 +526,6 @@ module gemm_top_tb;
 
   // register contents as programmed
   int model_depth = RESET_DEPTH;
-  int model_width_code = RESET_WIDTH_CODE;
-  int model_shift = 0;
-  int model_eps = 0;
-  int model_blocks = RESET_BLOCKS;
   bit model_k_refused = 1'b0;
   shortint gamma_model[];
   shortint beta_model[];
@@ -546,10 +533,6 @@ module gemm_top_tb;
 
   function automatic void reset_register_model();
     model_depth = RESET_DEPTH;
-    model_width_code = RESET_WIDTH_CODE;
-    model_shift = 0;
-    model_eps = 0;
-    model_blocks = RESET_BLOCKS;
     model_k_refused = 1'b0;
   endfunction
 
@@ -677,8 +660,6 @@ module gemm_top_tb;
     stream_width = width;
     stream_passes = passes;
     stream_depth = s.depth;
-    stream_shift = s.shift;
-    stream_eps = s.eps;
     feed_span = span;
     feed_total = span + TRAILING;
     results_total = expected.size();
@@ -697,10 +678,6 @@ module gemm_top_tb;
     write_register(ADDR_SHIFT, s.shift);
     write_register(ADDR_EPS, s.eps);
     write_register(ADDR_BLOCKS, s.blocks);
-    model_width_code = s.width_code;
-    model_shift = s.shift;
-    model_eps = s.eps;
-    model_blocks = s.blocks;
   endtask
 
   // stream timing as seen at the ports
@@ -778,7 +755,6 @@ module gemm_top_tb;
 
   // The status and counters once the stream has ended.
   task automatic check_stream_end(int passes_run);
-    logic [31:0] status;
     logic [31:0] steps;
     logic [31:0] stalls;
     int tail;
@@ -1178,7 +1154,6 @@ module gemm_top_tb;
 
     // BLOCKS = 0 restarts the counters and finishes at once
     write_register(ADDR_BLOCKS, 0);
-    model_blocks = 0;
     write_register(ADDR_CONTROL, START);
     repeat (20) @(negedge clk);
     expect_register(ADDR_STATUS, {29'h0, model_k_refused, 1'b1, 1'b0}, "STATUS after a start with BLOCKS = 0");
