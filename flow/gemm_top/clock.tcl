@@ -308,26 +308,7 @@ foreach iterm $sram_pins {
 }
 
 # latency measures
-proc tile_tree_latency {slew} {
-    global setup
-    set text [read [set file [open [dict get $setup(tile_libs) slow]]]][close $file]
-    set pin [string first "pin(\"clk\")" $text]
-    if {$pin < 0} { set pin [string first "pin (clk)" $text] }
-    set arc [string first "max_clock_tree_path" $text $pin]
-    if {$pin < 0 || $arc < 0} { error "no clock tree path on the tile's clk pin" }
-    regexp {cell_rise\(([^)]+)\)\s*\{\s*values\("([^"]+)"\)} [string range $text $arc end] -> template values
-    set head [string first "lu_table_template($template)" $text]
-    regexp {index_1\s*\("([^"]+)"\)} [string range $text $head end] -> slews
-    set slews [split [string map {" " ""} $slews] ,]
-    set values [split [string map {" " ""} $values] ,]
-    for {set index 1} {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {incr index} {}
-    set s0 [lindex $slews [expr {$index - 1}]]
-    set s1 [lindex $slews $index]
-    set v0 [lindex $values [expr {$index - 1}]]
-    set v1 [lindex $values $index]
-    expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
-}
-
+source $flow_dir/$block/latency.tcl
 proc mean_late_arrival {pins} {
     set total 0.0
     foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
@@ -357,13 +338,33 @@ proc region_registers {iterms} {
     return $pins
 }
 
-proc remove_delay_chain {region count} {
-    global layout blocked
-    set first [[$layout findInst clk_${region}_0] findITerm A]
-    set head [[[$layout findInst clk_${region}_delay_0] findITerm A] getNet]
+# A chain of delay buffers in front of one tree buffer, beside it, and its
+# removal.
+proc delay_chain {first_name prefix count} {
+    global layout setup
+    set first_inst [$layout findInst $first_name]
+    set first [$first_inst findITerm A]
+    lassign [box_microns [$first_inst getBBox]] x y
+    set net [$first getNet]
     $first disconnect
     for {set index 0} {$index < $count} {incr index} {
-        set inst [$layout findInst clk_${region}_delay_$index]
+        set inst [odb::dbInst_create $layout [[ord::get_db] findMaster $setup(delay_buffer)] ${prefix}_delay_$index]
+        place_buffer $inst $x $y
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $layout ${prefix}_delay_${index}_net]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+    }
+    $first connect $net
+}
+
+proc remove_delay_chain {first_name prefix count} {
+    global layout blocked
+    set first [[$layout findInst $first_name] findITerm A]
+    set head [[[$layout findInst ${prefix}_delay_0] findITerm A] getNet]
+    $first disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [$layout findInst ${prefix}_delay_$index]
         set net [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -372,60 +373,70 @@ proc remove_delay_chain {region count} {
     $first connect $head
 }
 
-proc delay_chain {region count} {
-    global layout setup
-    set first_inst [$layout findInst clk_${region}_0]
-    set first [$first_inst findITerm A]
-    lassign [box_microns [$first_inst getBBox]] x y
-    set net [$first getNet]
-    $first disconnect
-    for {set index 0} {$index < $count} {incr index} {
-        set inst [odb::dbInst_create $layout [[ord::get_db] findMaster $setup(delay_buffer)] clk_${region}_delay_$index]
-        place_buffer $inst $x $y
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $layout clk_${region}_delay_${index}_net]
-        $net setSigType CLOCK
-        [$inst findITerm Y] connect $net
+# Estimates from global routes, which place each clock wire on its layer,
+# redone around each edit of the tree.
+proc route_estimate {{edit {}}} {
+    if {$edit eq ""} {
+        global_route -allow_congestion
+    } else {
+        global_route -start_incremental
+        uplevel 1 $edit
+        global_route -end_incremental -allow_congestion
     }
-    $first connect $net
+    estimate_parasitics -global_routing
 }
 
 # balance
-# The top's registers should see the latency of the tiles' registers: the
-# mean arrival at the tile clock pins plus the tile's own tree, which its
-# Liberty gives as the clock tree path at that pin's slew. Each region whose
-# registers are earlier gets a chain of delay buffers beside the first
-# buffer of its branch, sized from one trial.
+# The tiles' registers see the mean arrival at the tile clock pins plus the
+# tile's own tree, which its Liberty gives as the clock tree path at that
+# pin's slew; each region's are the mean arrival at its own. All of them
+# are brought to the latest of these, on estimates from global routes, by a
+# chain of delay buffers beside the first buffer of each earlier branch
+# (the H-tree's root for the tiles), sized from one trial. The port budgets
+# count from the mean of the top's registers, so those at the ports stay
+# near it too.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+route_estimate
 set tile_clock_pins [lmap name [dict keys $tile_pins] { get_pins $name/clk }]
-set pin_arrival [mean_late_arrival $tile_clock_pins]
-set pin_slew [expr {[tcl::mathop::+ {*}[lmap pin $tile_clock_pins { get_property $pin slew_max_rise }]] / 16}]
-set target [expr {$pin_arrival + [tile_tree_latency $pin_slew]}]
-puts [format "clock: tile pins %.1f ps, tile registers %.1f ps" $pin_arrival $target]
+set root_name [[[$root_net getFirstOutput] getInst] getName]
 
-dict for {region pins} $region_pins {
-    if {![llength $pins]} { continue }
-    if {[string match *_gates $region]} {
+proc branch_latency {branch} {
+    global tile_clock_pins region_pins
+    if {$branch eq "tiles"} {
+        set slew [expr {[tcl::mathop::+ {*}[lmap pin $tile_clock_pins { get_property $pin slew_max_rise }]] / 16}]
+        return [expr {[mean_late_arrival $tile_clock_pins] + [tile_tree_latency $slew]}]
+    }
+    set pins [dict get $region_pins $branch]
+    if {[string match *_gates $branch]} {
         set registers {}
         foreach iterm $pins { lappend registers {*}[gated_registers [[[$iterm getInst] findITerm GCLK] getNet]] }
     } else {
         set registers [region_registers $pins]
     }
-    set before [mean_late_arrival $registers]
+    mean_late_arrival $registers
+}
+
+set branches [dict create tiles $root_name]
+dict for {region pins} $region_pins {
+    if {[llength $pins]} { dict set branches $region clk_${region}_0 }
+}
+set latencies {}
+dict for {branch first} $branches { dict set latencies $branch [branch_latency $branch] }
+set target [tcl::mathfunc::max {*}[dict values $latencies]]
+puts [format "clock: branches %s, target %.1f ps" \
+    [join [lmap {branch time} $latencies { format "%s %.1f" $branch $time }] {, }] $target]
+
+dict for {branch first} $branches {
+    set before [dict get $latencies $branch]
     set lag [expr {$target - $before}]
-    if {$lag < $setup(balance_tolerance)} {
-        puts [format "clock: %s region %.1f ps, left as it is" $region $before]
-        continue
-    }
-    delay_chain $region 4
-    estimate_parasitics -placement
-    set trial [mean_late_arrival $registers]
-    set stage [expr {($trial - $before) / 4}]
+    if {$lag < $setup(balance_tolerance)} { continue }
+    route_estimate { delay_chain $first clk_$branch 4 }
+    set stage [expr {([branch_latency $branch] - $before) / 4}]
     set count [expr {max(0, round($lag / $stage))}]
-    remove_delay_chain $region 4
-    if {$count} { delay_chain $region $count }
-    estimate_parasitics -placement
-    puts [format "clock: %s region %.1f ps, %d delay buffers of %.1f ps, now %.1f ps" \
-        $region $before $count $stage [mean_late_arrival $registers]]
+    route_estimate {
+        remove_delay_chain $first clk_$branch 4
+        if {$count} { delay_chain $first clk_$branch $count }
+    }
+    puts [format "clock: %s %.1f ps, %d delay buffers of %.1f ps, now %.1f ps" \
+        $branch $before $count $stage [branch_latency $branch]]
 }

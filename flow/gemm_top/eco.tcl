@@ -1,15 +1,101 @@
-# gemm_top: hold and setup on extracted wires after detailed routing
-# The SRAM inputs, the tile hops and the input ports meet hold narrowly, and
-# extraction reads them differently from the global-route estimate, so the
-# endpoints that miss on extracted wires are repaired here and the router
-# completes their nets.
-extract_parasitics -ext_model_file $kit(rc_rules)
+# gemm_top: clock balance, hold and setup on extracted wires after detailed
+# routing
+# The clock branches were balanced on placement estimates, which place the
+# long branch wires on other layers than the router does, so the branches
+# are measured again on extracted wires and the earlier ones delayed to the
+# latest. The SRAM inputs, the tile hops and the input ports meet hold
+# narrowly, so the endpoints that miss are repaired and the router completes
+# their nets. The extraction is read for timing at once.
+set layout [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $kit(rc_rules)
+
+# registers behind a clock net, through the tree's buffers and gates
+proc tree_registers {net} {
+    set pins {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} { continue }
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} { continue }
+        if {[string match ICG* $name]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} { lappend pins {*}[tree_registers $gated] }
+        } elseif {[$master isSequential]} {
+            lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$load getMTerm] getName]]
+        } elseif {[regexp {^(BUF|HB)} $name]} {
+            lappend pins {*}[tree_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $pins
+}
+
+proc mean_late {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}
+}
+
+# the tile's own tree, as in the clock script's balance
+source $flow_dir/$block/latency.tcl
+
+# branches: the tiles behind the H-tree's root, and each region behind the
+# first buffer of its branch
+set branches {}
+set root [[[$layout findInst clk_spine_north] findITerm A] getNet]
+set root_inst [[$root getFirstOutput] getInst]
+set tile_pins {}
+foreach inst [$layout getInsts] {
+    if {[[$inst getMaster] getName] eq "gemm_tile"} { lappend tile_pins [get_pins [$inst getName]/clk] }
+}
+set slew [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { get_property $pin slew_max_rise }]] / [llength $tile_pins]}]
+dict set branches tiles [list [$root_inst getName] [expr {[mean_late $tile_pins] + [tile_tree_latency $slew]}]]
+foreach region {north west south south_gates} {
+    set first [$layout findInst clk_${region}_0]
+    if {$first eq "NULL"} { continue }
+    set registers [tree_registers [[$first findITerm Y] getNet]]
+    if {![llength $registers]} { continue }
+    dict set branches $region [list [$first getName] [mean_late $registers]]
+}
+
+# one delay buffer's delay, from the chains that the clock script made
+set stages {}
+foreach inst [$layout getInsts] {
+    if {![regexp {^(clk_\w+)_delay_(\d+)$} [$inst getName] -> prefix index] || $index == 0} { continue }
+    set previous [expr {$index - 1}]
+    lappend stages [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+        - [get_property [get_pins ${prefix}_delay_$previous/Y] arrival_max_rise]}]
+}
+set stage $setup(delay_stage)
+if {[llength $stages]} { set stage [lindex [lsort -real $stages] [expr {[llength $stages] / 2}]] }
+
+set target [tcl::mathfunc::max {*}[lmap {branch entry} $branches { lindex $entry 1 }]]
+puts [format "eco: clock branches %s, target %.1f ps, %.1f ps a delay buffer" \
+    [join [lmap {branch entry} $branches { format "%s %.1f" $branch [lindex $entry 1] }] {, }] $target $stage]
+set inserted 0
+dict for {branch entry} $branches {
+    lassign $entry first latency
+    set count [expr {round(($target - $latency) / $stage)}]
+    if {$target - $latency < $setup(balance_tolerance) || $count < 1} { continue }
+    set box [[$layout findInst $first] getBBox]
+    set dbu [$layout getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $setup(delay_buffer) -load_pins [list $first/A] -location $location \
+            -buffer_name clk_${branch}_eco_$index -net_name clk_${branch}_eco_${index}_net
+    }
+    incr inserted $count
+    puts "eco: $count delay buffers ahead of the $branch branch"
+}
+
+# timing
 set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
 puts "eco: on extracted wires setup $eco_setup ps, hold $eco_hold ps"
 
-if {$eco_hold < $setup(eco_hold_margin) || $eco_setup < 0} {
+if {$inserted || $eco_hold < $setup(eco_hold_margin) || $eco_setup < 0} {
     global_route -start_incremental
+    if {$inserted} {
+        set_propagated_clock [all_clocks]
+    }
     if {$eco_setup < 0} {
         repair_timing -setup -setup_margin 0
     }
@@ -18,14 +104,13 @@ if {$eco_hold < $setup(eco_hold_margin) || $eco_setup < 0} {
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $setup(route_iterations) -verbose 0
-    extract_parasitics -ext_model_file $kit(rc_rules)
+    extract_parasitics -for_timing -ext_model_file $kit(rc_rules)
     puts "eco: after the round setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 }
 
 # nets left with router violations
-# Where the router leaves violations, as beside the 64x256 SRAM whose pins
-# take every M4 track, the nets involved lose their wires and are routed
-# again around the others.
+# Where the router leaves violations, the nets involved lose their wires and
+# are routed again around the others.
 proc violating_nets {report} {
     set names {}
     if {![file exists $report]} { return $names }

@@ -72,6 +72,7 @@ set setup(tree_buffer) BUFx16f_ASAP7_75t_L
 set setup(trunk_step) 200.0
 set setup(delay_buffer) BUFx4_ASAP7_75t_L
 set setup(balance_tolerance) 10.0
+set setup(delay_stage) 30.0
 set setup(early_gate_sinks) 64
 set setup(clock_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set setup(clock_root) BUFx12_ASAP7_75t_L
