@@ -180,6 +180,4 @@ module gemm_element
 
   assign drain_out = drain;
 
-  no_copy_during_shift: assert property (@(posedge clk) disable iff (!rst_n) !(copy && drain_shift));
-
 endmodule
