@@ -243,10 +243,12 @@ The register port is a four-phase handshake in the reg_clk domain:
 3. The host drops reg_req.
 4. The block drops reg_ack. The host may raise reg_req again after that.
 
-With the nominal clocks reg_ack rises at the fifth rising edge of reg_clk
-after the edge that samples reg_req (later for GAMMA_BETA, which waits for
-the gamma and beta memory), and falls at the edge after the one that samples
-reg_req low. A new request must not be raised while reg_ack is still 1.
+With the nominal clocks reg_ack rises at the fourth to sixth rising edge of
+reg_clk after the edge that samples reg_req (later for GAMMA_BETA, which
+waits for the gamma and beta memory), and falls at the edge after the one
+that samples reg_req low. The count moves by one edge with the phase between
+the two clocks, since the request and the acknowledge each pass a
+synchronizer. A new request must not be raised while reg_ack is still 1.
 
 Resets
 ------
