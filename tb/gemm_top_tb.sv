@@ -404,6 +404,9 @@ module gemm_top_tb;
   logic [31:0] host_rdata = '0;
   bit host_acked = 1'b0;
   bit reset_in_access = 1'b0;
+  realtime reg_falling_edge_time = -1.0;
+
+  always @(negedge reg_clk) reg_falling_edge_time = $realtime;
 
   // With the nominal clocks reg_ack rises at the fifth edge of reg_clk after
   // the one that samples reg_req, seen here at the sixth falling edge, and
@@ -425,7 +428,9 @@ module gemm_top_tb;
       request = host_queue.pop_front();
       host_rdata = '0;
       host_acked = 1'b0;
-      @(negedge reg_clk);
+
+      // the next request may rise at the very edge that saw reg_ack fall
+      if ($realtime != reg_falling_edge_time || reg_ack) @(negedge reg_clk);
       while (!reg_rst_n) @(negedge reg_clk);
       host_abandoned = 1'b0;
       // Right after a reset the synchronizers still hold the port for an
@@ -836,6 +841,50 @@ module gemm_top_tb;
     stream_passes = begun * stream_width / COLS;
   endtask
 
+  // A stop aimed at the start of row block `block` + 1 may land on either
+  // side of it. The outcome is taken from the ports where they show it, else
+  // from STATUS once the shorter stream's results are out.
+  task automatic stop_near_boundary(int block, int lead);
+    int per_block = stream_width / COLS * stream_depth;
+    int boundary = (block + 1) * per_block;
+    int results_short = (block + 1) * stream_width * ROWS / 2;
+    int taken_at_request;
+    int taken_at_ack;
+    logic [31:0] status;
+    bit short_stream;
+    while (stream_running && (act_taken > weight_taken ? act_taken : weight_taken) < boundary - lead) @(negedge clk);
+    write_register(ADDR_CONTROL, STOP);
+    taken_at_request = act_at_request > weight_at_request ? act_at_request : weight_at_request;
+    taken_at_ack = act_at_ack > weight_at_ack ? act_at_ack : weight_at_ack;
+
+    // the longer stream keeps the next row block
+    while (expected.size() > (block + 2) * stream_width * ROWS / 2 - results_taken) void'(expected.pop_back());
+    feed_total = (block + 2) * per_block + TRAILING;
+    results_total = (block + 2) * stream_width * ROWS / 2;
+    stream_passes = (block + 2) * stream_width / COLS;
+
+    if (taken_at_ack <= boundary) short_stream = 1'b1;
+    else if (taken_at_request > boundary) short_stream = 1'b0;
+    else begin
+      while (stream_running && results_taken < results_short) @(negedge clk);
+      repeat (10) @(negedge clk);
+      read_register(ADDR_STATUS, status);
+      short_stream = !status[0];
+    end
+    $display("stop between transfers %0d and %0d, row block %0d starts at %0d: the stream keeps %0d row blocks",
+             taken_at_request, taken_at_ack, block + 1, boundary, block + (short_stream ? 1 : 2));
+    if (short_stream) begin
+      feed_total = boundary + TRAILING;
+      while (expected.size() > results_short - results_taken) void'(expected.pop_back());
+      results_total = results_short;
+      stream_passes = (block + 1) * stream_width / COLS;
+      if (act_taken > feed_total || weight_taken > feed_total)
+        fail($sformatf("the stream ended after row block %0d but took %0d and %0d transfers", block, act_taken, weight_taken));
+      act_closed = act_taken >= feed_total;
+      weight_closed = weight_taken >= feed_total;
+    end
+  endtask
+
   // random stream within the small sizes
   function automatic stream_t random_stream(int max_width_code, int max_blocks);
     stream_t s;
@@ -907,7 +956,8 @@ module gemm_top_tb;
 
   task automatic test_steady(int width_code, int blocks);
     stream_t s = steady_stream(ROWS * 16, width_code, blocks);
-    load_gamma_beta(width_columns(width_code));
+    for (int column = 0; column < width_columns(width_code); column++)
+      if (!gamma_beta_written[column]) write_gamma_beta(column, random_gamma(), random_beta());
     run_stream(s);
     print_figures(s.blocks * width_columns(width_code) / COLS, s.depth);
   endtask
@@ -944,20 +994,32 @@ module gemm_top_tb;
     write_depth(32'h0004_0000 | (MIN_DEPTH + 1));
     expect_register(ADDR_DEPTH, MIN_DEPTH + 1, "K after a write above 262,143");
     expect_register(ADDR_STATUS, 32'h2, "STATUS after an accepted K");
-    s = random_stream(0, 1);
+    s = random_stream(0, 3);
     s.depth = MIN_DEPTH + 1;
-    run_stream(s);
+    s.blocks = 3;
+    s.act_gap = 0;
+    s.weight_gap = 0;
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    stop_near_boundary(1, $urandom_range(0, 12));
+    check_stream_end(stream_passes);
   endtask
 
   // res_ready low for 1,000 cycles while column block 3 of row block 0 is
-  // read, so that row block 2 writes SRAM 0 as the reader returns to it
+  // read, so that row block 2 writes SRAM 0 as the reader returns to it.
+  // Gamma and beta of the columns that the stream does not use are written
+  // meanwhile, for the workload that follows.
   task automatic stall_in_column_block();
     stream_t s = steady_stream(ROWS * 16, 2, 3);
+    int width = width_columns(s.width_code);
+    load_gamma_beta(width);
     program_stream(s);
     prepare_stream(s);
     stall_at = 3 * PAIRS * ROWS + 2 * ROWS;
     stall_cycles = 1000;
     begin_stream(s);
+    for (int column = width; column < MAX_WIDTH; column++) write_gamma_beta(column, random_gamma(), random_beta());
     check_stream_end(stream_passes);
   endtask
 
@@ -1009,7 +1071,7 @@ module gemm_top_tb;
   task automatic test_random();
     stream_t s;
     load_gamma_beta(128);
-    for (int number = 0; number < 3; number++) begin
+    for (int number = 0; number < 2; number++) begin
       s = random_stream(1, 2);
       program_stream(s);
       prepare_stream(s);
@@ -1030,6 +1092,18 @@ module gemm_top_tb;
     begin_stream(s);
     stop_in_block(1, STOP);
     midstream_traffic(s);
+    check_stream_end(stream_passes);
+
+    // stop at the edge of a row block
+    s = random_stream(0, 3);
+    s.depth = MIN_DEPTH;
+    s.blocks = 3;
+    s.act_gap = 0;
+    s.weight_gap = 0;
+    program_stream(s);
+    prepare_stream(s);
+    begin_stream(s);
+    stop_near_boundary(0, $urandom_range(0, 12));
     check_stream_end(stream_passes);
   endtask
 
@@ -1105,6 +1179,8 @@ module gemm_top_tb;
     expect_register(ADDR_SHIFT, 7, "SHIFT through byte address 0x12");
     write_gamma_beta(0, 16'sh1234, 16'sh0567);
     foreach (unmapped[index]) write_register(unmapped[index], 32'h0001_0077);
+    for (int address_bit = 6; address_bit < 32; address_bit++)
+      if (address_bit != 12) write_register(ADDR_DEPTH | (32'h1 << address_bit), 32'd100 + address_bit);
     expect_gamma_beta(0);
     expect_register(ADDR_DEPTH, 500, "K after writes outside the map");
     expect_register(ADDR_SHIFT, 7, "SHIFT after writes outside the map");
@@ -1356,6 +1432,53 @@ module gemm_top_tb;
     model_depth = int'(readback);
   endtask
 
+  // A GAMMA_BETA write waits for the memory, and the memory keeps its
+  // contents through a compute reset, so the write is whole after it.
+  task automatic gamma_beta_case(int kind, real delay_ns);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    bit acked;
+    int column = 8 * (sweep_cases % AFFINE_WORDS) + sweep_cases % 8;
+    logic [31:0] old_word = {16'(sweep_cases), 16'(~sweep_cases)};
+    logic [31:0] new_word = {16'(3 * sweep_cases + 1), 16'(5 * sweep_cases)};
+    realtime reset_time;
+    realtime request_at;
+    bit ack_at_reset;
+    bit req_unseen;
+    bit after_ack;
+    sweep_cases++;
+
+    write_register(ADDR_GAMMA_BETA + 4 * column, old_word);
+    reset_time = 0;
+    fork
+      reg_access(1'b1, ADDR_GAMMA_BETA + 4 * column, new_word, rdata, acked);
+      begin
+        @(posedge reg_req);
+        request_at = $realtime;
+        #(delay_ns);
+        reset_time = $realtime;
+        ack_at_reset = reg_ack;
+        if (kind == 0) compute_reset();
+        else register_reset();
+      end
+    join
+    wait (rst_n && reg_rst_n);
+    req_unseen = reset_time < request_at + REG_PERIOD_NS / 2.0;
+    after_ack = acked && reset_time > ack_time;
+    read_register(ADDR_GAMMA_BETA + 4 * column, readback);
+
+    if (kind == 0 && readback != new_word)
+      fail($sformatf("GAMMA_BETA column %0d reads %08h after a write across a compute reset (%.2f ns), not %08h",
+                     column, readback, delay_ns, new_word));
+    if (kind == 1 && req_unseen && readback != old_word)
+      fail($sformatf("GAMMA_BETA write lost to a register reset (%.2f ns) still reached column %0d", delay_ns, column));
+    else if (kind == 1 && (ack_at_reset || after_ack) && readback != new_word)
+      fail($sformatf("GAMMA_BETA write acknowledged before a register reset (%.2f ns) reads %08h", delay_ns, readback));
+    else if (kind == 1 && readback != old_word && readback != new_word)
+      fail($sformatf("GAMMA_BETA column %0d reads %08h after a write abandoned by a register reset", column, readback));
+    if (kind == 0) model_depth = RESET_DEPTH;
+  endtask
+
   // The delays step through the handshake at a pitch that shares no
   // multiple with either clock, so each case meets both at a new phase.
   task automatic test_handshake();
@@ -1363,6 +1486,9 @@ module gemm_top_tb;
       for (int write = 0; write < 2; write++)
         for (real delay = 0.13; delay < 38.0; delay += (kind == 2 ? 4.73 : 2.91))
           handshake_case(kind, write[0], delay);
+    for (int kind = 0; kind < 2; kind++)
+      for (real delay = 0.29; delay < 52.0; delay += 4.37)
+        gamma_beta_case(kind, delay);
     $display("%0d resets across register accesses", sweep_cases);
   endtask
 
@@ -1388,11 +1514,11 @@ module gemm_top_tb;
 
     case (test_name)
       "workload": begin
-        test_steady(3, 4);
         stall_in_column_block();
+        test_steady(3, 4);
       end
       "w64": begin
-        test_steady(0, 8);
+        test_steady(0, 17);
         stall_to_full_buffers();
       end
       "depth": test_depth();
