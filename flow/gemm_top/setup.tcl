@@ -13,6 +13,7 @@ if {[info exists ::env(GEMM_TILE_VIEWS)]} {
     set setup(tile_views) $::env(GEMM_TILE_VIEWS)
 }
 set setup(tile_lef) $setup(tile_views)/gemm_tile.lef
+set setup(block_gds) [list $setup(tile_views)/gemm_tile.gds]
 set setup(tile_libs) [dict create \
     slow $setup(tile_views)/gemm_tile_SS.lib \
     fast $setup(tile_views)/gemm_tile_FF.lib]

@@ -18,6 +18,11 @@ foreach vt $kit(vts) {
     lappend kit(gds) $kit(dir)/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 
+# layouts of the level's hardened blocks, merged into its GDS with the cells
+if {[info exists setup(block_gds)]} {
+    lappend kit(gds) {*}$setup(block_gds)
+}
+
 # one Liberty set per corner, in the kit's own corner names
 proc kit_libs {corner} {
     global kit
