@@ -34,6 +34,13 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.v"]
 
+# Registers are 32-bit words at addresses that are multiples of 4, so the
+# byte offset is ignored, as the interface specification states.
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word-aligned and the byte offset of reg_addr is ignored"
+
 # resets
 [[crossing]]
 scheme = "reset"
