@@ -49,12 +49,12 @@ if {$mode eq "shift"} {
     # the tester holds scan_en and scan_mode high while the chains shift
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
-    # The tester also holds the operand valids and the result ready low
-    # while the chains shift, so that no transfer starts. The operand and
-    # result ports then reach no register, whose functional inputs the
-    # shift does not use; timed from the pin, their hold would need more
-    # delay than the func mode's budgets leave.
-    set_case_analysis 0 [get_ports {act_valid wgt_valid res_ready}]
+    # The tester also holds the operand and result ports still while the
+    # chains shift, so that no transfer starts and no register takes the
+    # operand data, whose functional inputs the shift does not use. Timed
+    # from the pin, their hold would need more delay than the func mode's
+    # budgets leave.
+    set_case_analysis 0 [get_ports {act_valid act_data[*] wgt_valid wgt_data[*] res_ready}]
 } else {
     # scan_mode is tied low outside test, so the reset synchronizers are in use
     set_case_analysis 0 [get_ports scan_mode]
