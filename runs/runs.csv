@@ -13,3 +13,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 105,gemm_top,final,-107.1,-920.5,-12.2,0,0,7863.2,54.6,55884,before a96ba2e,M6 closed beside the 64x256 pins: no router marker; quick sign-off: func setup -504 ps on scan paths and shift hold -19 ps on 13 endpoints
 106,gemm_top,final,-53.2,-13400.0,11.7,0,0,8011.1,54.7,58494,before d5125b3,quick sign-off figures: hold met in both modes at every corner; func setup 53 ps short at SS on 710 endpoints (input paths delayed for hold)
 107,gemm_top,final,-47.6,-5074.0,14.6,0,0,8292.4,55.0,62767,a46a5fb,quick sign-off figures after the clock branches were balanced again on extracted wires; 463 endpoints short at SS
+108,gemm_top,final,-4.0,-6.5,14.2,0,0,7964.4,54.7,59366,36197d7,first layout from the current RTL; quick sign-off figures; own checks pass; insertion 539 ps and skew 99.2 ps at SS
