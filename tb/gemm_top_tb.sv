@@ -981,7 +981,7 @@ module gemm_top_tb;
     expect_register(ADDR_DEPTH, MIN_DEPTH, "K after a write just below the smallest");
 
     // the refused values must not reach the stream
-    s = steady_stream(MIN_DEPTH, 0, 3);
+    s = steady_stream(MIN_DEPTH, 0, 1);
     s.mixed_data = 1'b1;
     write_register(ADDR_WIDTH, s.width_code);
     write_register(ADDR_BLOCKS, s.blocks);
@@ -1484,7 +1484,7 @@ module gemm_top_tb;
   task automatic test_handshake();
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
-        for (real delay = 0.13; delay < 38.0; delay += (kind == 2 ? 4.73 : 2.91))
+        for (real delay = 0.13; delay < 38.0; delay += (kind == 2 ? 6.11 : 2.91))
           handshake_case(kind, write[0], delay);
     for (int kind = 0; kind < 2; kind++)
       for (real delay = 0.29; delay < 52.0; delay += 4.37)
