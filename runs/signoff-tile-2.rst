@@ -41,3 +41,9 @@ The full list of checks is in runs/excerpts/gemm_tile-signoff.txt. The
 figures written to runs/signoff.csv are the ones that later runs are held to.
 The DRC deck reads 36 of the 64 windows of the die, and markers of the 11
 rules that stock blocks also break are not judged.
+
+After the element's copy and shift assertion moved to the sequencer (commit
+9451faf), whose netlist is byte for byte the same, the whole run was
+repeated on the new RTL with ``--record``: SIGNOFF PASS again, 26 passed, in
+the same figures. runs/excerpts/gemm_tile-signoff.txt holds that run's
+lines.
