@@ -12,6 +12,9 @@ read_liberty -dont_use $kit(dont_use) {*}[kit_libs SS]
 if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
     set_dont_use $::env(SYNTH_DONT_USE)
 }
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
+}
 read_lef $kit(tech_lef)
 foreach lef $kit(lefs) { read_lef $lef }
 set_tie_cells -high $kit(tie_high) -low $kit(tie_low)
@@ -28,7 +31,12 @@ set_keep_registers
 if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
     set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
 }
-read_rtl -top $block -ignore_assertions {*}$::env(RTL_FILES)
+# A hardened block is read for its ports and kept as an instance.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) { lappend boxes -blackbox $module }
+}
+read_rtl -top $block -ignore_assertions {*}$boxes {*}$::env(RTL_FILES)
 set ::env(SDC_MODE) synthesis
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
