@@ -53,13 +53,19 @@ run_stage = mkdir -p $(BUILD)/logs && $(PNR_ENV) $(PNR) flow/stages/$(1).tcl > $
 FORCE:
 
 # synthesis
+# Hardened blocks stay instances, timed by the Liberty files in
+# SYNTH_MACRO_LIBS where those exist (the tile's views once it is built).
+SYNTH_BLACKBOX = $(SYNTH_BLACKBOX_$(BLOCK))
+SYNTH_MACRO_LIBS = $(wildcard $(SYNTH_MACRO_LIBS_$(BLOCK)))
+
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/lib/kit.tcl,$(SYNTH_VTS) $(SYNTH_BAR) $(SYNTH_KEEP) $(SYNTH_EFFORT) $(SYNTH_THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/lib/kit.tcl $(SYNTH_MACRO_LIBS),$(SYNTH_VTS) $(SYNTH_BAR) $(SYNTH_KEEP) $(SYNTH_EFFORT) $(SYNTH_THREADS) $(SYNTH_BLACKBOX))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs
 	BLOCK=$(BLOCK) SYNTH_DIR=$(BUILD)/synth SYNTH_VTS="$(SYNTH_VTS)" SYNTH_DONT_USE="$(SYNTH_BAR)" SYNTH_KEEP="$(SYNTH_KEEP)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC) \
+	SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	$(SYNTH) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 	cp $(BUILD)/synth/$(BLOCK).v $@
 
