@@ -139,6 +139,28 @@ proc tree_path {prefix master points step input} {
 # registers behind them form a branch of their own in each region: at a
 # leaf of the region's tree they would clock their registers a gate and a
 # buffer late.
+# A register counts where it stands, a clock gate where its registers stand.
+proc sink_place {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        if {$gated ne "NULL"} {
+            foreach load [$gated getITerms] {
+                if {[$load isOutputSignal]} { continue }
+                lassign [box_microns [[$load getInst] getBBox]] xl yl xh yh
+                set sum_x [expr {$sum_x + ($xl + $xh) / 2}]
+                set sum_y [expr {$sum_y + ($yl + $yh) / 2}]
+                incr count
+            }
+        }
+        if {$count} { return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+    }
+    lassign [box_microns [$inst getBBox]] xl yl xh yh
+    list [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]
+}
+
 proc small_gate {inst} {
     global setup
     set gated [[$inst findITerm GCLK] getNet]
@@ -161,9 +183,7 @@ foreach iterm [$clock_net getITerms] {
         lappend sram_pins $iterm
         continue
     }
-    lassign [box_microns [$inst getBBox]] xl yl xh yh
-    set x [expr {($xl + $xh) / 2}]
-    set y [expr {($yl + $yh) / 2}]
+    lassign [sink_place $inst] x y
     if {$y < [lindex $array_box 1]} {
         set region south
     } elseif {$x < [lindex $array_box 0]} {
@@ -283,28 +303,35 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $setup(clock_buffers) -root_
     -max_skew $setup(max_skew)
 
 # SRAM clocks
-# Each SRAM takes its clock from the leaf buffer of the south region nearest
-# its clock pin, so that it is clocked with the registers around it.
+# Each SRAM takes its clock from a buffer of its own beside its clock pin,
+# driven by the net above the south region's leaf buffer nearest that pin,
+# so that it is clocked with the registers around it and the leaf's own
+# registers keep their clock slew.
 set leaves {}
 foreach iterm [dict get $region_pins south] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $leaves [$net getName]]} { continue }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-            dict set leaves [$net getName] [list $net {*}[box_microns [[$driver getInst] getBBox]]]
-        }
-    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    dict set leaves [$net getName] [list [$driver getInst] {*}[box_microns [[$driver getInst] getBBox]]]
 }
+set sram_index 0
 foreach iterm $sram_pins {
     lassign [box_microns [$iterm getBBox]] xl yl xh yh
+    set x [expr {($xl + $xh) / 2}]
+    set y [expr {($yl + $yh) / 2}]
     set best {}
     dict for {name leaf} $leaves {
-        lassign $leaf net lxl lyl lxh lyh
-        set distance [expr {abs(($lxl + $lxh - $xl - $xh) / 2) + abs(($lyl + $lyh - $yl - $yh) / 2)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+        lassign $leaf buffer lxl lyl lxh lyh
+        set distance [expr {abs(($lxl + $lxh) / 2 - $x) + abs(($lyl + $lyh) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
     }
-    $iterm connect [lindex $best 1]
-    puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [[lindex $best 1] getName] [lindex $best 0]]
+    set parent [[[lindex $best 1] findITerm A] getNet]
+    set sram_clock [tree_buffer clk_sram_$sram_index $setup(sram_clock_buffer) $x $y $parent]
+    $iterm connect $sram_clock
+    incr sram_index
+    puts [format "clock: %s from %s, beside the leaf %s %.1f um away" [[$iterm getInst] getName] \
+        [$parent getName] [[lindex $best 1] getName] [lindex $best 0]]
 }
 
 # latency measures

@@ -91,13 +91,16 @@ set eco_setup [worst_slack -max]
 set eco_hold [worst_slack -min]
 puts "eco: on extracted wires setup $eco_setup ps, hold $eco_hold ps"
 
-if {$inserted || $eco_hold < $setup(eco_hold_margin) || $eco_setup < 0} {
+# The sign-off times each corner in a session of its own, with the port
+# budgets' reference register chosen for that corner, and read setup up to
+# 13 ps worse than this session, so the round repairs setup to a margin.
+if {$inserted || $eco_hold < $setup(eco_hold_margin) || $eco_setup < $setup(eco_setup_margin)} {
     global_route -start_incremental
     if {$inserted} {
         set_propagated_clock [all_clocks]
     }
-    if {$eco_setup < 0} {
-        repair_timing -setup -setup_margin 0
+    if {$eco_setup < $setup(eco_setup_margin)} {
+        repair_timing -setup -setup_margin $setup(eco_setup_margin)
     }
     repair_timing -hold -hold_margin $setup(eco_hold_margin)
     detailed_placement

@@ -72,6 +72,7 @@ set setup(trunk_buffer) BUFx24_ASAP7_75t_L
 set setup(tree_buffer) BUFx16f_ASAP7_75t_L
 set setup(trunk_step) 200.0
 set setup(delay_buffer) BUFx4_ASAP7_75t_L
+set setup(sram_clock_buffer) BUFx4_ASAP7_75t_L
 set setup(balance_tolerance) 10.0
 set setup(delay_stage) 30.0
 set setup(early_gate_sinks) 64
@@ -83,6 +84,7 @@ set setup(max_skew) 40
 set setup(hold_margin) 10
 set setup(setup_margin) 5
 set setup(eco_hold_margin) 15
+set setup(eco_setup_margin) 20
 
 # views of the macros, at each corner beside the kit's cells
 # The first cell library read sets the time unit, so the macros' Liberty
