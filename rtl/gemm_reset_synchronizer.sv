@@ -27,7 +27,24 @@ module gemm_reset_synchronizer (
     .QN(second_qn)
   );
 
-  // tester drives the reset directly
-  assign rst_out_n = scan_mode ? rst_in_n : second_qn;
+  // test bypass
+  // The select is built from kit cells so that synthesis keeps it an AND-OR
+  // of the two inputs. A consensus term of rst_in_n and second_qn, which a
+  // free mapping may add, would pass the raw reset around the synchronizer
+  // even with scan_mode held low.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_invert (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(scan_mode),
+    .A2(rst_in_n),
+    .B1(scan_mode_n),
+    .B2(second_qn),
+    .Y(rst_out_n)
+  );
 
 endmodule
