@@ -140,6 +140,12 @@ module gemm_register_port (
     transfer_ack <= transfer_request_sync && (transfer_ack || command_complete);
   end
 
+  // An access is performed once: once its command completes, the
+  // acknowledge stays until the request falls, even across a compute reset,
+  // and no command starts while it stands.
+  performed_once: assert property (@(posedge clk)
+    (command_complete || transfer_ack) && transfer_request_sync |=> transfer_ack);
+
   // command holding registers
   always_ff @(posedge clk) begin
     if (command_start) begin

@@ -27,9 +27,24 @@ module gemm_reset_synchronizer (
     .QN(second_qn)
   );
 
+  // assertion stages
+  // The asynchronous stages assert their output at any phase of clk. Two
+  // plain flops follow them, so that every register of the domain sees the
+  // assertion at one edge, as timed data, and no neighbour of the block can
+  // sample an output that falls between edges. The reset takes effect at
+  // the third edge of clk after its assertion (the fourth, if the first
+  // stage resolves late) and ends at the fifth after its release.
+  logic timed_n;
+
+  gemm_synchronizer u_assert_sync (
+    .clk(clk),
+    .async_in(second_qn),
+    .sync_out(timed_n)
+  );
+
   // test bypass
   // The select is built from kit cells so that synthesis keeps it an AND-OR
-  // of the two inputs. A consensus term of rst_in_n and second_qn, which a
+  // of the two inputs. A consensus term of rst_in_n and timed_n, which a
   // free mapping may add, would pass the raw reset around the synchronizer
   // even with scan_mode held low.
   logic scan_mode_n;
@@ -43,7 +58,7 @@ module gemm_reset_synchronizer (
     .A1(scan_mode),
     .A2(rst_in_n),
     .B1(scan_mode_n),
-    .B2(second_qn),
+    .B2(timed_n),
     .Y(rst_out_n)
   );
 

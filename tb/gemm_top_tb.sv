@@ -136,25 +136,41 @@ module gemm_top_tb;
   realtime reset_release_time = 0;
   realtime compute_reset_time = -1.0;
   realtime register_reset_time = -1.0;
+  // edges of each clock, up to the present one, since its reset was asserted
+  int compute_reset_edges = 0;
+  int register_reset_edges = 0;
 
   // A reset asserted at the very instant of an edge counts as after it.
   always @(posedge clk) begin
     cycle = cycle + 1;
     rst_n_edge_before = rst_n_at_edge;
     rst_n_at_edge = rst_n || compute_reset_time == $realtime;
+    compute_reset_edges = rst_n_at_edge ? 0 : compute_reset_edges + 1;
   end
 
   always @(posedge reg_clk) begin
     reg_rst_n_at_edge = reg_rst_n || register_reset_time == $realtime;
     reg_req_at_edge = reg_req;
+    register_reset_edges = reg_rst_n_at_edge ? 0 : register_reset_edges + 1;
   end
 
+  // A reset takes effect at the third edge of its clock after its assertion,
+  // or at the fourth where the first meets the assertion in its setup window.
+  // Until the edge just passed, the block worked normally, so a transfer at
+  // that edge is an ordinary one, and from the fourth edge its outputs are 0.
+  localparam int RESET_EFFECT_EDGES = 4;
+
   function automatic bit in_compute_reset();
-    return !rst_n_at_edge;
+    return compute_reset_edges >= RESET_EFFECT_EDGES;
   endfunction
 
   function automatic bit in_register_reset();
-    return !reg_rst_n_at_edge;
+    return register_reset_edges >= RESET_EFFECT_EDGES;
+  endfunction
+
+  // transfers at the edge just passed are ordinary ones
+  function automatic bit compute_live_at_edge();
+    return compute_reset_edges <= RESET_EFFECT_EDGES;
   endfunction
 
   always @(posedge rst_n or posedge reg_rst_n) reset_release_time = $realtime;
@@ -264,6 +280,10 @@ module gemm_top_tb;
 
   // result sink
   logic [15:0] expected[$];
+  logic [15:0] reset_expected[$];
+  // The sink, like the design, is in reset at power-up, until both resets
+  // have taken effect.
+  bit powered_up = 1'b0;
   shortint stream_values[];
   row_stats_t stream_stats[];
   int stream_width = 64;
@@ -278,6 +298,8 @@ module gemm_top_tb;
   longint first_result_cycle = -1;
   longint last_result_cycle = -1;
   int stall_at = -1;
+  // further stalls of the same length, each at a result count
+  int stall_points[$];
   int stall_cycles = 0;
   int stall_left = 0;
 
@@ -299,7 +321,18 @@ module gemm_top_tb;
 
   always @(negedge clk) begin
     // transfer at the edge just passed
-    if (rst_n_at_edge && res_valid_seen && res_ready) begin
+    if (!powered_up) begin
+      // the design's outputs are undefined until its reset takes effect
+    end else if (compute_reset_edges > 0 && compute_live_at_edge() && res_valid_seen && res_ready) begin
+      // a result of the stream that the reset ends, before it took effect
+      if (reset_expected.size() == 0) fail($sformatf("unexpected result %04h as a compute reset takes effect", res_data_seen));
+      else begin
+        logic [15:0] want;
+        want = reset_expected.pop_front();
+        if (res_data_seen !== want)
+          fail($sformatf("result %04h as a compute reset takes effect, expected %04h", res_data_seen, want));
+      end
+    end else if (compute_live_at_edge() && res_valid_seen && res_ready) begin
       if (expected.size() == 0) fail($sformatf("unexpected result %04h", res_data_seen));
       else begin
         logic [15:0] want;
@@ -315,18 +348,22 @@ module gemm_top_tb;
       else if (res_data !== res_data_seen) fail("res_data changed while res_ready was 0");
     end
 
-    if (rst_n_at_edge && res_valid && expected.size() == 0 && !(res_valid_seen && !res_ready))
+    if (powered_up && rst_n_at_edge && res_valid && expected.size() == 0 && !(res_valid_seen && !res_ready))
       fail($sformatf("res_valid with no result outstanding (res_data %04h)", res_data));
+    // the reset has taken effect: the stream's other results are discarded
+    if (compute_reset_edges == RESET_EFFECT_EDGES) reset_expected.delete();
     res_valid_seen = res_valid;
     res_data_seen = res_data;
 
     // ready for the next edge
-    if (stall_left > 0) begin
+    if (!powered_up) begin
+      res_ready = 1'b0;
+    end else if (stall_left > 0) begin
       stall_left--;
       res_ready = 1'b0;
     end else if (stream_running && stall_at >= 0 && results_taken >= stall_at) begin
       stall_left = stall_cycles - 1;
-      stall_at = -1;
+      stall_at = stall_points.size() > 0 ? stall_points.pop_front() : -1;
       res_ready = 1'b0;
     end else begin
       res_ready = !chance(res_gap);
@@ -346,12 +383,14 @@ module gemm_top_tb;
     feed_on = 1'b0;
     act_valid = 1'b0;
     wgt_valid = 1'b0;
+    reset_expected = expected;
     expected.delete();
     stream_running = 1'b0;
     act_closed = 1'b0;
     weight_closed = 1'b0;
     stall_left = 0;
     stall_at = -1;
+    stall_points.delete();
   end
 
   // register port host
@@ -435,7 +474,7 @@ module gemm_top_tb;
       host_abandoned = 1'b0;
       // Right after a reset the synchronizers still hold the port for an
       // edge or two, so the acknowledge timing is judged from then on.
-      reset_in_access = !rst_n || !reg_rst_n || $realtime - reset_release_time < 3.0 * REG_PERIOD_NS;
+      reset_in_access = !rst_n || !reg_rst_n || $realtime - reset_release_time < 5.0 * REG_PERIOD_NS;
       reg_write = request.write;
       reg_addr = request.address;
       reg_wdata = request.data;
@@ -933,10 +972,21 @@ module gemm_top_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // At power-up rst_n is released only once reg_rst_n has been asserted for
+  // POWER_UP_REGISTER_CYCLES cycles of reg_clk, as the specification asks.
+  localparam int POWER_UP_REGISTER_CYCLES = 4;
+
   task automatic power_up();
     fork
-      compute_reset();
       register_reset();
+      begin
+        compute_reset_time = $realtime;
+        rst_n = 1'b0;
+        repeat (COMPUTE_RESET_CYCLES) @(posedge clk);
+        while ($realtime - register_reset_time < POWER_UP_REGISTER_CYCLES * REG_PERIOD_NS) @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1'b1;
+      end
     join
     reset_register_model();
     operand_ports_open = 1'b1;
@@ -963,9 +1013,16 @@ module gemm_top_tb;
   endtask
 
   // the smallest accepted K, and refused smaller ones
+  // At the smallest K a third copy wave follows the first while its later
+  // pairs still drain, so the runs at that K have four passes or more: one
+  // row block of W = 128, with the feeders and the sink always ready, and
+  // three row blocks of W = 64 with gaps.
   task automatic test_depth();
     stream_t s;
-    load_gamma_beta(64);
+    load_gamma_beta(128);
+    s = steady_stream(MIN_DEPTH, 1, 1);
+    s.mixed_data = 1'b1;
+    run_stream(s);
     s = steady_stream(MIN_DEPTH, 0, 3);
     s.mixed_data = 1'b1;
     s.act_gap = 10;
@@ -1020,6 +1077,24 @@ module gemm_top_tb;
     stall_cycles = 1000;
     begin_stream(s);
     for (int column = width; column < MAX_WIDTH; column++) write_gamma_beta(column, random_gamma(), random_beta());
+    check_stream_end(stream_passes);
+  endtask
+
+  // The sink stops for 700 cycles just as the normalize has read the last
+  // buffer word of a row block, with W = 64 and K = 256. Row block b + 2 then
+  // fills the buffers that row block b has left, and its statistics are
+  // computed while row block b's last values still wait for the sink. The
+  // stalls fall at several counts before each block's end, so that one of
+  // them follows the read of the last word.
+  task automatic stall_after_block_read();
+    stream_t s = steady_stream(256, 0, 5);
+    int per_block = width_columns(s.width_code) * ROWS / 2;
+    program_stream(s);
+    prepare_stream(s);
+    stall_cycles = 700;
+    stall_at = 1 * per_block - 14;
+    stall_points = '{2 * per_block - 9, 3 * per_block - 4};
+    begin_stream(s);
     check_stream_end(stream_passes);
   endtask
 
@@ -1479,9 +1554,98 @@ module gemm_top_tb;
     if (kind == 0) model_depth = RESET_DEPTH;
   endtask
 
+  // A start performed by the compute side, then a compute reset before the
+  // register side has seen the acknowledge: the access completes and is not
+  // performed again after the reset, so no run follows it. The operand
+  // queues are filled first, so that act_ready rises again only once the
+  // start has been performed.
+  int window_cases = 0;
+
+  task automatic start_reset_case(real delay_ns);
+    stream_t s = steady_stream(32, 0, 1);
+    logic [31:0] rdata;
+    bit acked;
+    bit ack_at_reset;
+    bit performed;
+    program_stream(s);
+    prepare_stream(s);
+    stream_running = 1'b1;
+    start_feeding();
+    while (act_taken < QUEUE_DEPTH || act_ready) @(negedge clk);
+    fork
+      reg_access(1'b1, ADDR_CONTROL, START, rdata, acked);
+      begin
+        @(posedge reg_req);
+        performed = 1'b0;
+        fork
+          begin
+            wait (act_ready === 1'b1);
+            performed = 1'b1;
+          end
+          begin
+            wait (reg_ack === 1'b1);
+          end
+        join_any
+        disable fork;
+        #(delay_ns);
+        ack_at_reset = reg_ack;
+        compute_reset();
+      end
+    join
+    wait (rst_n && reg_rst_n);
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    if (!acked) fail($sformatf("start %.2f ns after it was performed not acknowledged across a compute reset", delay_ns));
+    if (performed && !ack_at_reset) begin
+      window_cases++;
+      expect_register(ADDR_STATUS, 0, $sformatf("STATUS after a compute reset %.2f ns after a start was performed", delay_ns));
+    end
+  endtask
+
+  // A compute reset at a delay after reg_req rises, as the start is being
+  // performed: the access completes, and the register port's assertion
+  // performed_once holds. Whether the start took effect before the reset
+  // cannot be seen at the ports, so STATUS is only checked to be consistent.
+  task automatic start_request_reset_case(real delay_ns);
+    stream_t s = steady_stream(32, 0, 1);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit acked;
+    program_stream(s);
+    fork
+      reg_access(1'b1, ADDR_CONTROL, START, rdata, acked);
+      begin
+        @(posedge reg_req);
+        #(delay_ns);
+        compute_reset();
+      end
+    join
+    wait (rst_n && reg_rst_n);
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    if (!acked) fail($sformatf("start not acknowledged across a compute reset %.2f ns after reg_req", delay_ns));
+    read_register(ADDR_STATUS, status);
+    if (status !== 0 && status !== 1)
+      fail($sformatf("STATUS %08h after a start across a compute reset %.2f ns after reg_req", status, delay_ns));
+    // a start performed after the reset leaves a stream that waits for
+    // operands, which a second reset ends
+    if (status === 1) begin
+      compute_reset();
+      reset_register_model();
+    end
+  endtask
+
   // The delays step through the handshake at a pitch that shares no
   // multiple with either clock, so each case meets both at a new phase.
   task automatic test_handshake();
+    load_gamma_beta(64);
+    for (real delay = 0.07; delay < 9.0; delay += 0.61)
+      start_reset_case(delay);
+    // resets from before the start is performed until reg_ack rises
+    for (real delay = 6.5; delay < 16.0; delay += 0.37)
+      start_request_reset_case(delay);
+    if (window_cases < 4)
+      fail($sformatf("bench: only %0d compute resets fell between a start and its reg_ack", window_cases));
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
         for (real delay = 0.13; delay < 38.0; delay += (kind == 2 ? 6.11 : 2.91))
@@ -1489,7 +1653,7 @@ module gemm_top_tb;
     for (int kind = 0; kind < 2; kind++)
       for (real delay = 0.29; delay < 52.0; delay += 4.37)
         gamma_beta_case(kind, delay);
-    $display("%0d resets across register accesses", sweep_cases);
+    $display("%0d resets across register accesses, %0d of them after a start was performed and before reg_ack", sweep_cases + window_cases, window_cases);
   endtask
 
   // watchdog
@@ -1508,9 +1672,14 @@ module gemm_top_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
 
     // Both resets fall just after time 0, so that the reset synchronizers
-    // see an asserting edge whatever state the design starts in.
+    // see an asserting edge whatever state the design starts in. The
+    // design's assertions speak of a design that has been reset, so they
+    // are off until the resets have taken effect.
+    $assertoff;
     #(0.1);
     power_up();
+    $asserton;
+    powered_up = 1'b1;
 
     case (test_name)
       "workload": begin
@@ -1520,6 +1689,7 @@ module gemm_top_tb;
       "w64": begin
         test_steady(0, 17);
         stall_to_full_buffers();
+        stall_after_block_read();
       end
       "depth": test_depth();
       "random": test_random();
