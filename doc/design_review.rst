@@ -102,5 +102,51 @@ run does not exist yet.
      - high
      - The K register refuses values below (R + 32) / 2 = 24; the sequencer
        asserts on a deadlock.
-     - Top bench run at K = 24 over several blocks and a refused write of
-       K = 23.
+     - Top bench depth run: K = 24 with W = 128 over one row block (four
+       passes, feeders and sink always ready) and with W = 64 over three,
+       and a refused write of K = 23. The second review found the same case
+       (R = 16, K = 17, W = 128).
+   * - R13
+     - Second review. A long result stall lets row block b + 2 write its
+       mean and rstd into the set that row block b still needs (W = 64,
+       K = 256, res_ready low for 700 cycles just after the normalize read
+       block b's last buffer word).
+     - high
+     - Already handled: the normalize reads a word only when the result
+       queue has room for its four transfers, so every value reads its
+       statistics within four cycles of the read and the set is released
+       with the block's last value; waiting values are already normalized.
+       The statistics assert that no set is written while it is in use.
+     - Top bench w64 run, stall_after_block_read: 700-cycle stalls 14, 9
+       and 4 transfers before the ends of row blocks 0 to 2 of five, with
+       the assertions finish_into_free_set and scale_into_free_set.
+   * - R14
+     - Second review. A compute reset just after the compute side has
+       performed an access clears its acknowledge before reg_clk samples
+       it, so the register side performs the access again after the reset
+       (a start then runs with reset values).
+     - high
+     - Already handled: the compute side's acknowledge and request
+       synchronizer have no reset, the acknowledge falls only with the
+       request, and no command starts during a reset.
+     - Top bench handshake run: compute resets 0.07 to 9 ns after a start
+       was seen to take effect and before reg_ack, with STATUS checked
+       after the reset, and resets 6.5 to 16 ns after reg_req at a 0.37 ns
+       pitch under the register port's assertion performed_once. A port
+       whose acknowledge is cleared by the reset fails that assertion.
+   * - R15
+     - Second review. The reset synchronizer's output falls at any phase of
+       the clock and feeds the data logic of synchronously reset registers,
+       so at one edge some registers reset and others do not (res_valid
+       high with another entry's data), and a neighbour can sample an
+       output that falls between edges.
+     - high
+     - Fixed: two plain flops follow each synchronizer's asynchronous
+       stages, so the assertion reaches every register at one edge as
+       timed data; the reset takes effect at the third edge after the pin
+       falls (the fourth at the latest), as the interface specification
+       now states.
+     - Own check reset_assertion on the synthesized top, which failed on
+       the previous netlist (790 endpoints took the assertion as data), and
+       the top bench's reset runs with transfers accepted until the reset
+       takes effect.

@@ -253,38 +253,51 @@ synchronizer. A new request must not be raised while reg_ack is still 1.
 Resets
 ------
 
-rst_n resets the compute domain and reg_rst_n the register domain. Each is
-asserted asynchronously and released synchronously to its own clock through
-a reset synchronizer. rst_n must be held low for at least 16 cycles of clk,
-and reg_rst_n for at least 4 cycles of reg_clk, with both clocks running.
-After either reset is released, the first request or transfer may follow in
-the next cycle.
+rst_n resets the compute domain and reg_rst_n the register domain. Each pin
+may fall and rise at any time, and passes a reset synchronizer of its own
+clock: two flops with an asynchronous reset, then two plain flops, so that
+both its assertion and its release reach every register of the domain at one
+edge. A reset takes effect at the third rising edge of its clock after the
+pin falls (the fourth where the first edge meets the fall in its setup
+window), and the domain works normally again from the fifth rising edge
+after the pin rises (the sixth at the latest). rst_n must be held low for at
+least 16 cycles of clk, and reg_rst_n for at least 4 cycles of reg_clk, with
+both clocks running. After either reset is released, the first request or
+transfer may follow in the next cycle.
 
-From the first rising edge of clk after rst_n is asserted until the reset
-ends, act_ready, wgt_ready and res_valid are 0, and no register access is performed. A compute reset ends any stream and
-discards its operands and results, and the registers return to their reset
-values. The GAMMA_BETA window is held in an SRAM: a reset does not change
+From the third rising edge of clk after rst_n falls (the fourth at the
+latest) until the reset ends, act_ready, wgt_ready and res_valid are 0, and
+no register access is performed. A transfer at an earlier edge is an
+ordinary one: a result taken there is a correct result of the stream. A
+compute reset ends any stream and discards its other operands and results,
+and the registers return to their reset values. The GAMMA_BETA window is held in an SRAM: a reset does not change
 it, and its contents are undefined after power-up until each word is
 written.
 
-reg_ack is 0 from the first rising edge of reg_clk after reg_rst_n is
-asserted until the reset ends.
+reg_ack is 0 from the third rising edge of reg_clk after reg_rst_n falls
+(the fourth at the latest) until the reset ends.
 
 At power-up both resets must be asserted, and rst_n must not be released
-before reg_rst_n has been asserted for 2 cycles of reg_clk.
+before reg_rst_n has been asserted for 4 cycles of reg_clk, so that the
+register side has dropped any request of its power-up state before the
+compute side leaves its reset. Until both resets have taken effect the
+outputs are undefined.
 
 A reset of one domain alone has these outcomes for a register access:
 
 ==============================================  ===============================================
-Phase when the reset is asserted                Outcome
+Phase when the reset takes effect               Outcome
 ==============================================  ===============================================
 rst_n, before the access is performed           The access is performed once the compute reset
                                                 ends, on the reset register values, and then
                                                 acknowledged. A GAMMA_BETA write may already
                                                 have reached the memory before the reset; it
                                                 is then written again with the same value.
-rst_n, after the access is performed            The access completes normally. A read returns
-                                                the data read before the reset.
+rst_n, after the access is performed            The access completes normally, also where
+                                                reg_ack has not yet risen, and is not performed
+                                                again: the compute side's acknowledge has no
+                                                reset and falls only with the request. A read
+                                                returns the data read before the reset.
 reg_rst_n, before reg_req is seen               The access is lost and nothing is performed.
 reg_rst_n, after reg_req is seen and before     The access is abandoned. The compute domain
 reg_ack rises                                   performs it or not: either outcome is allowed,

@@ -134,7 +134,13 @@ whose latency stays below R cycles, since the drain revisits a row every R
 cycles. When a row block ends, the sums are moved aside and the mean and
 reciprocal standard deviation of each row are computed into one of two sets,
 selected by block parity, because the normalize of block b still runs while
-block b + 1's statistics are written.
+block b + 1's statistics are written. A set is written only while it is free:
+the normalize reads a buffer word only when the result queue has room for its
+four transfers, so each value reads its statistics within four cycles of its
+word's read, and the set is released with the block's last value. Values that
+wait in the result queue are already normalized, so however long the sink
+stalls, block b + 2 cannot write the set that block b still needs; the
+statistics assert that no set is written while it is in use.
 
 Each buffer is four 256x128 SRAMs. A 128-bit word holds four consecutive
 rows of one column pair. Column block p goes to SRAM p mod 4 at word
@@ -168,6 +174,15 @@ The clocks are asynchronous in every mode and meet only in the register
 port's handshake. The modes are func, with scan_en and scan_mode at 0, and
 shift, with both at 1 by case analysis. Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF.
+
+Each reset synchronizer has two flops with an asynchronous reset, which
+release the reset on two edges of its clock, and two plain flops after them.
+The plain flops also time the assertion, so that no register of the domain
+samples a reset that falls between edges: the synchronous resets and the
+tile's boundary register then see one edge for every register, and the
+outputs drop at an edge, never between. The own check reset_assertion holds
+the netlist to that: in the func mode the reset pins reach only the
+asynchronous stages, and those only the next stage.
 
 Scan is full. Every flop is on a chain except the asynchronous stages of the
 two reset synchronizers. Each chain holds flops of one clock, so no lockup
