@@ -85,10 +85,10 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-signoff-tile:
-	$(SIGNOFF_CI) signoff/gemm_tile.toml --only lock,design,bench --out $(CI_DIR)/signoff/gemm_tile
+	$(SIGNOFF_CI) signoff/gemm_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff/gemm_tile
 
 ci-signoff-top:
-	$(SIGNOFF_CI) signoff/gemm_top.toml --only lock,design,bench --out $(CI_DIR)/signoff/gemm_top
+	$(SIGNOFF_CI) signoff/gemm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff/gemm_top
 
 ci-place-tile:
 	$(MAKE) place BLOCK=gemm_tile
