@@ -129,6 +129,15 @@ if {$mode ne "shift"} {
     set_output_delay {*}$compute -max 445 $res_outputs
     set_output_delay {*}$compute -min 0 $res_outputs
 
+    # The sign-off chooses the mean-arrival register at each corner in a
+    # session of its own, while the layout session holds one choice for
+    # all corners. At FF the sign-off read hold from res_ready 16 ps worse
+    # than the layout session did, so the layout mode repairs the hold of
+    # the operand and result inputs to 20 ps more.
+    if {$mode eq "layout"} {
+        set_input_delay {*}$compute -min -20 [concat $act_inputs $wgt_inputs $res_inputs]
+    }
+
     # register port, from the pin
     set_input_delay -clock reg_clk -max 2000 $reg_inputs
     set_input_delay -clock reg_clk -min 0 $reg_inputs
