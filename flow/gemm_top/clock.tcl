@@ -365,15 +365,30 @@ proc region_registers {iterms} {
     return $pins
 }
 
+# Clock gates on a net, which belong to the branch of the buffer beside
+# them: a large gated branch hangs on the input of its region's first buffer
+# where the region's path has only that buffer.
+proc gate_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
 # A chain of delay buffers in front of one tree buffer, beside it, and its
-# removal.
+# removal. The clock gates beside the buffer move behind the chain with it,
+# so that their branches get the same delay.
 proc delay_chain {first_name prefix count} {
     global layout setup
     set first_inst [$layout findInst $first_name]
     set first [$first_inst findITerm A]
     lassign [box_microns [$first_inst getBBox]] x y
     set net [$first getNet]
+    set gates [gate_loads $net]
     $first disconnect
+    foreach gate $gates { $gate disconnect }
     for {set index 0} {$index < $count} {incr index} {
         set inst [odb::dbInst_create $layout [[ord::get_db] findMaster $setup(delay_buffer)] ${prefix}_delay_$index]
         place_buffer $inst $x $y
@@ -383,13 +398,16 @@ proc delay_chain {first_name prefix count} {
         [$inst findITerm Y] connect $net
     }
     $first connect $net
+    foreach gate $gates { $gate connect $net }
 }
 
 proc remove_delay_chain {first_name prefix count} {
     global layout blocked
     set first [[$layout findInst $first_name] findITerm A]
     set head [[[$layout findInst ${prefix}_delay_0] findITerm A] getNet]
+    set gates [gate_loads [$first getNet]]
     $first disconnect
+    foreach gate $gates { $gate disconnect }
     for {set index 0} {$index < $count} {incr index} {
         set inst [$layout findInst ${prefix}_delay_$index]
         set net [[$inst findITerm Y] getNet]
@@ -398,6 +416,7 @@ proc remove_delay_chain {first_name prefix count} {
     }
     set blocked [lrange $blocked 0 end-$count]
     $first connect $head
+    foreach gate $gates { $gate connect $head }
 }
 
 # Estimates from global routes, which place each clock wire on its layer,
@@ -434,11 +453,14 @@ proc branch_latency {branch} {
         return [expr {[mean_late_arrival $tile_clock_pins] + [tile_tree_latency $slew]}]
     }
     set pins [dict get $region_pins $branch]
-    if {[string match *_gates $branch]} {
-        set registers {}
-        foreach iterm $pins { lappend registers {*}[gated_registers [[[$iterm getInst] findITerm GCLK] getNet]] }
-    } else {
-        set registers [region_registers $pins]
+    set registers {}
+    foreach iterm $pins {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend registers {*}[gated_registers [[[$iterm getInst] findITerm GCLK] getNet]]
+        }
+    }
+    if {![string match *_gates $branch]} {
+        lappend registers {*}[region_registers $pins]
     }
     mean_late_arrival $registers
 }

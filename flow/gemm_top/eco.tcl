@@ -52,6 +52,13 @@ foreach region {north west south south_gates} {
     set first [$layout findInst clk_${region}_0]
     if {$first eq "NULL"} { continue }
     set registers [tree_registers [[$first findITerm Y] getNet]]
+    # and the large gated branches beside the first buffer, on its input
+    foreach iterm [[[$first findITerm A] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend registers {*}[tree_registers [[$inst findITerm GCLK] getNet]]
+        }
+    }
     if {![llength $registers]} { continue }
     dict set branches $region [list [$first getName] [mean_late $registers]]
 }
@@ -78,8 +85,17 @@ dict for {branch entry} $branches {
     set box [[$layout findInst $first] getBBox]
     set dbu [$layout getDbUnitsPerMicron]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    # The clock gates beside the branch's first buffer, on its input net,
+    # belong to the branch and take the same delay.
+    set loads [list $first/A]
+    foreach iterm [[[[$layout findInst $first] findITerm A] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend loads [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+        }
+    }
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $setup(delay_buffer) -load_pins [list $first/A] -location $location \
+        insert_buffer -buffer_cell $setup(delay_buffer) -load_pins $loads -location $location \
             -buffer_name clk_${branch}_eco_$index -net_name clk_${branch}_eco_${index}_net
     }
     incr inserted $count
