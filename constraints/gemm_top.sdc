@@ -132,10 +132,17 @@ if {$mode ne "shift"} {
     # The sign-off chooses the mean-arrival register at each corner in a
     # session of its own, while the layout session holds one choice for
     # all corners. At FF the sign-off read hold from res_ready 16 ps worse
-    # than the layout session did, so the layout mode repairs the hold of
-    # the operand and result inputs to 20 ps more.
+    # than the layout session did, and at SS setup from wgt_valid 22 ps
+    # worse, so the layout mode repairs the operand and result ports to
+    # 20 ps more hold and 25 ps more setup.
     if {$mode eq "layout"} {
         set_input_delay {*}$compute -min -20 [concat $act_inputs $wgt_inputs $res_inputs]
+        set_input_delay {*}$compute -max 425 $act_inputs
+        set_output_delay {*}$compute -max 425 $act_outputs
+        set_input_delay {*}$compute -max 381 $wgt_inputs
+        set_output_delay {*}$compute -max 381 $wgt_outputs
+        set_input_delay {*}$compute -max 470 $res_inputs
+        set_output_delay {*}$compute -max 470 $res_outputs
     }
 
     # register port, from the pin
