@@ -112,8 +112,11 @@ final: $(BUILD)/6_final.odb
 $(foreach level,$(LEVELS),$(eval $(level)-%: ; $$(MAKE) $$* BLOCK=$(level)))
 
 # pictures, drawn by the open viewer from a stage's DEF
+# A level with macros draws them from its own script, which reads their views.
+PICTURE_SCRIPT = $(firstword $(wildcard flow/pictures/$(BLOCK).tcl) flow/lib/picture.tcl)
+
 $(BUILD)/%.png: $(BUILD)/%.odb
-	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(PNR_PICTURE) flow/lib/picture.tcl > $(BUILD)/logs/picture_$*.log 2>&1
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ $(PNR_PICTURE) $(PICTURE_SCRIPT) > $(BUILD)/logs/picture_$*.log 2>&1
 
 .PHONY: pictures
 pictures: $(BUILD)/3_place.png $(BUILD)/6_final.png
