@@ -36,12 +36,14 @@ SCAN_CLOCKS_gemm_top ?= clk reg_clk
 SCAN_HOLD_gemm_tile ?= scan_en=1
 SCAN_HOLD_gemm_top ?= scan_en=1 scan_mode=1
 SCAN_REPORT_gemm_tile ?= $(BUILD)/reports/scan_chains.tsv
+SCAN_MODELS_gemm_top ?= $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v model/fakeram7_64x256.v
 SCAN_DIR = $(CHECKS)/scan_shift/$(BLOCK)
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST)
 	SCAN_TOP=$(BLOCK) SCAN_NETLISTS="$(SCAN_NETLIST) $(SCAN_BLOCKS_$(BLOCK))" SCAN_CLOCKS="$(SCAN_CLOCKS_$(BLOCK))" \
 	SCAN_HOLD="$(SCAN_HOLD_$(BLOCK))" SCAN_REPORT=$(SCAN_REPORT_$(BLOCK)) SCAN_DIR=$(SCAN_DIR) \
+	SCAN_MODELS="$(SCAN_MODELS_$(BLOCK))" \
 	tclsh signoff/scripts/scan_shift.tcl
 	$(SIM) -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
 	grep -E '^(scan shift|SCAN SHIFT)' $(SCAN_DIR)/sim.log | tail -60; \

@@ -194,7 +194,7 @@ proc next_elements {module net inversions {depth 0}} {
             if {[canonical $parent $bit] eq $net} { lappend found [list out $inversions $bit] }
         }
     }
-    if {$depth > 16 || ![dict exists $sinks $net]} { return $found }
+    if {$depth > 64 || ![dict exists $sinks $net]} { return $found }
     foreach sink [dict get $sinks $net] {
         lassign $sink index pin
         set cell [lindex $instances($module) $index 0]
@@ -399,6 +399,13 @@ set out [open $work/files.f w]
 puts $out "+incdir+[file normalize $work]"
 foreach file [kit_model_files] { puts $out $file }
 puts $out [file normalize $work/cells.v]
+# behavioural models of the level's macros, such as SRAMs, from SCAN_MODELS
+if {[info exists ::env(SCAN_MODELS)]} {
+    foreach file $::env(SCAN_MODELS) {
+        if {![file exists $file]} { fail "no model $file" }
+        puts $out [file normalize $file]
+    }
+}
 foreach netlist [setting NETLISTS] { puts $out [file normalize $netlist] }
 puts $out $root/tb/scan/scan_shift_tb.sv
 close $out

@@ -93,8 +93,16 @@ module gemm_top_xcheck;
     reg_rst_n = 1'b0;
   end
 
+  // The design's assertions speak of a design that has been reset, so they
+  // are off until both resets have taken effect. At power-up rst_n is
+  // released only once reg_rst_n has been low for 4 cycles of reg_clk.
+  initial $assertoff;
+
   initial begin
     repeat (RESET_CYCLES) @(negedge clk);
+    wait (register_checked);
+    @(negedge clk);
+    $asserton;
     compute_checked = 1'b1;
     rst_n = 1'b1;
     act_valid = 1'b0;
