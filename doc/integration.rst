@@ -54,7 +54,7 @@ a channel of about 4 um) in the north of its core, and the nine SRAMs in one
 row along the south edge. Weights enter on the north edge at the x of each
 array column, activations and the register port on the west edge, results
 leave on the south edge, and the compute clock and reset pins stand at the
-south-west corner. Run 108's core is 314.9 x 409.3 um.
+south-west corner. Run 112's core is 314.9 x 409.3 um.
 
 Clocks
 ------
@@ -64,16 +64,20 @@ delay inside the block is at most 595 ps to any register and skew at most
 100 ps. The operand feeders and the result sink must be clocked with an
 insertion delay matched to the mean arrival at the block's port registers,
 because the operand and result budgets (400 ps for activations, 356 ps for
-weights, 445 ps for results) count from that mean. Run 108 measured 539 ps of
-insertion and 99.2 ps of skew at SS. The register clock ``reg_clk`` is
+weights, 445 ps for results) count from that mean. Run 112 measured 522.7 ps of
+insertion and 47.3 ps of skew at SS. The register clock ``reg_clk`` is
 asynchronous to ``clk`` and its budget of 2.0 ns counts from the pin.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a reset
-synchronizer in their own clock domain. At power-up both must be asserted,
-and ``rst_n`` must stay low until ``reg_rst_n`` has been low for 2 cycles of
+Both reset pins may fall and rise at any time. Each passes a reset
+synchronizer of its own clock, which times both edges: a reset takes effect
+at the third rising edge of its clock after the pin falls (the fourth at
+the latest), and transfers before that are ordinary ones. The block's
+outputs therefore never change between edges, and its neighbours may sample
+them without a synchronizer. At power-up both must be asserted, and
+``rst_n`` must stay low until ``reg_rst_n`` has been low for 4 cycles of
 ``reg_clk``. The minimum lengths are 16 cycles of ``clk`` for ``rst_n`` and
 4 cycles of ``reg_clk`` for ``reg_rst_n``, with both clocks running.
 

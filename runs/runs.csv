@@ -14,3 +14,7 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 106,gemm_top,final,-53.2,-13400.0,11.7,0,0,8011.1,54.7,58494,before d5125b3,quick sign-off figures: hold met in both modes at every corner; func setup 53 ps short at SS on 710 endpoints (input paths delayed for hold)
 107,gemm_top,final,-47.6,-5074.0,14.6,0,0,8292.4,55.0,62767,a46a5fb,quick sign-off figures after the clock branches were balanced again on extracted wires; 463 endpoints short at SS
 108,gemm_top,final,-4.0,-6.5,14.2,0,0,7964.4,54.7,59366,36197d7,first layout from the current RTL; quick sign-off figures; own checks pass; insertion 539 ps and skew 99.2 ps at SS
+109,gemm_top,final,-4.0,-4.0,-1.0,,,7942.4,,58077,d2c3a8b,timed reset assertion; quick sign-off: setup -4 ps on 1 endpoint (repair stopped on price) and hold -1 ps at res_ready (per-corner port reference)
+110,gemm_top,final,16.9,0.0,11.8,,,7962.5,54.7,59140,ea0819f,repair price and port hold margin; quick sign-off passes; own clock check: skew 112.7 ps at SS from two gated branches ahead of the south delay
+111,gemm_top,final,-14.2,-268.4,13.7,,,8041.5,,60545,d501583,gated branches behind the balance delay: skew 51.7 ps; quick sign-off: setup -14.2 ps on 31 input endpoints (per-corner port reference)
+112,gemm_top,final,7.4,0.0,15.1,13,0,8006.7,,59940,d7c5a85,port setup margin; quick sign-off passes; skew 47.3 ps and insertion 522.7 ps at SS
