@@ -163,8 +163,14 @@ PLACED_CHECKS_gemm_tile = pins layers scan_chains element_grid
 signoff:
 	@for level in $(LEVELS); do $(MAKE) signoff-level BLOCK=$$level || exit 1; done
 
-signoff-level: final views checks
-	signoff run signoff/$(BLOCK).toml
+# The own checks follow the sign-off run, whose parasitics some of them read,
+# and run whatever its verdict.
+signoff-level: final views
+	@status=0; signoff run signoff/$(BLOCK).toml || status=1; \
+	$(MAKE) --no-print-directory checks BLOCK=$(BLOCK) || status=1; \
+	$(MAKE) --no-print-directory scan-shift BLOCK=$(BLOCK) || status=1; \
+	$(MAKE) --no-print-directory xcheck BLOCK=$(BLOCK) || status=1; \
+	exit $$status
 
 signoff-quick: final
 	signoff run signoff/$(BLOCK).toml --only slack,electrical --out $(SIGNOFF_OUT)
