@@ -49,7 +49,10 @@ add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m
     -offset 1.0 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 across the whole 2 um M8 strap would leave M6 and
+# M7 pads 1.9 um tall, over M6's 0.64 um limit, with its end cuts at the
+# M7 pad's edge, so each stack holds six rows of cuts, centred.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
@@ -71,7 +74,7 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_64x256}
 add_pdn_stripe -grid srams -layer M5 -width $m5_width -pitch $m5_pitch -spacing $m5_spacing -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen -failed_via_report $build/reports/power_failed_vias.rpt
 
