@@ -250,3 +250,23 @@ Timing budgets
 * Operand and result budgets count from the mean clock arrival at the port
   registers, because the feeders and the result sink are clocked with a
   matched insertion delay. Register and test ports count from the pin.
+
+Sizes and results
+-----------------
+
+At ROWS_PER_TILE = 4 synthesis gives 18,838 cells a tile and 29,307 at the
+top, and the layouts hold 21,050 cells a tile and 59,737 at the top, the
+clock trees, repair and hold cells included: 396,537 placed cells in all,
+against about 420,000 planned. Three rows a tile would give about 300,000
+and 384 MACs per cycle, so the build keeps four.
+
+The sign-off command passes at both levels: the tile on its run 008 and the
+top on run 113 (commit 5222f6f). The measured figures, each with its run,
+are in the README's table of targets. Flat timing across the hierarchy
+gives the accumulate loop +85.3 ps of setup at SS and +41.1 ps of hold at
+FF, clock insertion of 522.0 ps and skew of 55.6 ps at SS.
+
+The outlines that the specification's utilization gives, from the signed
+layouts: the tile a square die of 72.90 x 72.90 um (5,314 um2) at 60.3%,
+and the top a die of 319.25 x 413.64 um (132,054 um2) around a core of
+314.9 x 409.3 um at 54.7% as counted flat.

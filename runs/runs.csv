@@ -18,3 +18,4 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 110,gemm_top,final,16.9,0.0,11.8,,,7962.5,54.7,59140,ea0819f,repair price and port hold margin; quick sign-off passes; own clock check: skew 112.7 ps at SS from two gated branches ahead of the south delay
 111,gemm_top,final,-14.2,-268.4,13.7,,,8041.5,,60545,d501583,gated branches behind the balance delay: skew 51.7 ps; quick sign-off: setup -14.2 ps on 31 input endpoints (per-corner port reference)
 112,gemm_top,final,7.4,0.0,15.1,13,0,8006.7,,59940,d7c5a85,port setup margin; quick sign-off passes; skew 47.3 ps and insertion 522.7 ps at SS
+113,gemm_top,final,8.0,0.0,14.4,181,0,7903.6,54.7,59737,5222f6f,six-row supply stacks; whole sign-off SIGNOFF PASS; skew 55.6 ps and insertion 522.0 ps at SS
