@@ -24,7 +24,7 @@ Both markers sit on the supply stacks from the top's M5 straps to its 2 um
 M8 straps. The database held, at (171.14, 20.41), a VIA56 array of 25 rows
 and one column and an M6 pad 0.054 x 1.926 um; the M7 pad of the V7 array
 ended 9 nm beyond its last cut. The stacks now hold six rows of cuts
-(commit after d7c5a85, run 113), which gives pads 0.44 um tall. The earlier
+(commit 5222f6f, run 113), which gives pads 0.44 um tall. The earlier
 whole runs of the top had not reached DRC, and the deck samples windows,
 so this class had not been seen.
 
