@@ -2,7 +2,7 @@
 # path at its clock pin, at the given input slew
 proc tile_tree_latency {slew} {
     global setup
-    set text [read [set file [open [dict get $setup(tile_libs) slow]]]][close $file]
+    set text [read [set file [open $setup(tile_views)/gemm_tile_SS.lib]]][close $file]
     set pin [string first "pin(\"clk\")" $text]
     if {$pin < 0} { set pin [string first "pin (clk)" $text] }
     set arc [string first "max_clock_tree_path" $text $pin]

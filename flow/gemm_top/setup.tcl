@@ -14,9 +14,6 @@ if {[info exists ::env(GEMM_TILE_VIEWS)]} {
 }
 set setup(tile_lef) $setup(tile_views)/gemm_tile.lef
 set setup(block_gds) [list $setup(tile_views)/gemm_tile.gds]
-set setup(tile_libs) [dict create \
-    slow $setup(tile_views)/gemm_tile_SS.lib \
-    fast $setup(tile_views)/gemm_tile_FF.lib]
 
 # SRAMs
 # The kit gives them a typical view only, which serves every corner.
@@ -100,7 +97,7 @@ proc read_kit_views {} {
     dict for {corner name} $setup(corners) {
         foreach lib [kit_libs $name] { read_liberty -corner $corner $lib }
         read_liberty -corner $corner $kit(dir)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${name}_nldm_220122.lib.gz
-        read_liberty -corner $corner [dict get $setup(tile_libs) $corner]
+        read_liberty -corner $corner $setup(tile_views)/gemm_tile_${name}.lib
         foreach sram $setup(srams) { read_liberty -corner $corner $kit(dir)/lib/NLDM/$sram.lib }
     }
     set_dont_use [get_lib_cells */*_ASAP7_75t_R]
