@@ -26,6 +26,9 @@ runs/.
   the top and the 4 of the tile, a four-state simulation of the control
   outputs after reset, reset assertion timing, utilization, channels, pin
   edges, clock insertion and skew, and the SLVT share.
+* `make signoff` from a clean checkout rebuilds both levels to the same
+  layouts and passes the sign-off and the own checks at both
+  (runs/signoff-clean-1.rst).
 * CI (`.ci/run`) passes: 12 of 12 steps in a fresh clone with an empty HOME,
   in 18 minutes, 15 of them the top's bench, coverage and mutants.
 
