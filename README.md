@@ -14,7 +14,7 @@ the tiles, nine SRAMs and its own logic.
 ## Status
 
 Both levels are signed off. The figures below come from commit 5222f6f
-(RTL as of d2c3a8b) and name the run that made them; the records are in
+(RTL as of d2c3a8b; the layouts are unchanged through e83e73b) and name the run that made them; the records are in
 runs/.
 
 * **gemm_tile: SIGNOFF PASS** from the sign-off command on its layout of run
