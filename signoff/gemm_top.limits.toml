@@ -88,3 +88,7 @@ min = 497
 [[goal]]
 figure = "bench_min_results_per_cycle"     # FIGURE results_per_cycle, runs at the keep-pace depth
 min = 1.94
+
+[[goal]]
+figure = "die_area_um2"                    # outline of 319.25 x 413.64 um at 54% utilization counted flat, from RTL freeze
+max = 132060
