@@ -260,6 +260,15 @@ clock trees, repair and hold cells included: 396,537 placed cells in all,
 against about 420,000 planned. Three rows a tile would give about 300,000
 and 384 MACs per cycle, so the build keeps four.
 
+The specification gives its cell counts as estimates, and the sizes are
+judged against them here. The locked limits set the sign-off's `cells` to
+50,000 for the tile and 40,000 for the top, twice each level's planned
+25,000 and 20,000 cells, because synthesis settings alone move the count by
+about half. That setting is a planning ceiling: the sign-off's size bar of
+1.5 times it admits 75,000 and 60,000 synthesized cells, where the
+specification's figures would give 37,500 and 30,000. The designs have
+18,838 and 29,307, within both, so no check fails under the ceiling.
+
 The sign-off command passes at both levels: the tile on its run 008 and the
 top on run 113 (commit 5222f6f). The measured figures, each with its run,
 are in the README's table of targets. Flat timing across the hierarchy

@@ -39,8 +39,9 @@ Open and not covered:
 * The SRAMs have a typical-only timing model, so paths through them are
   estimates (derated by 10%), and the sign-off takes them as black boxes
   with their LEF pins in DRC and LVS.
-* The locked `cells` setting of both levels is twice the specification's
-  planned cell count (listed in signoff/pending).
+* The locked `cells` setting of both levels is a planning ceiling, twice
+  the specification's planned cell count; the plan's section on sizes
+  judges the counts against the specification's estimates.
 
 ## Targets and results
 
