@@ -251,6 +251,14 @@ Timing budgets
   registers, because the feeders and the result sink are clocked with a
   matched insertion delay. Register and test ports count from the pin.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d2c3a8b, the RTL of the signed layouts of both
+levels. A change to rtl/ after it needs a reason from a report, a review or a
+failing test, named in its commit message and in the run record that
+follows it.
+
 Sizes and results
 -----------------
 

@@ -32,6 +32,10 @@ runs/.
 * CI (`.ci/run`) passes: 12 of 12 steps in a fresh clone with an empty HOME,
   in 18 minutes, 15 of them the top's bench, coverage and mutants.
 
+The RTL is frozen at commit d2c3a8b, the RTL of both signed layouts. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message and in the run record that follows it.
+
 Open and not covered:
 
 * The DRC deck of the sign-off samples windows: its run covered 269 of the
