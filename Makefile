@@ -121,6 +121,15 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 .PHONY: pictures
 pictures: $(BUILD)/3_place.png $(BUILD)/6_final.png
 
+# placed cells by unit at the top and by element in the tile, from the DEF alone
+$(BUILD)/6_final_cells.png: $(BUILD)/6_final.def flow/pictures/placed_cells.py
+	PICTURE_LEVEL=$(BLOCK) PICTURE_DEF=$< PICTURE_PNG=$@ $(KLAYOUT) -zz -r flow/pictures/placed_cells.py \
+		> $(BUILD)/logs/picture_cells.log 2>&1 || { tail -5 $(BUILD)/logs/picture_cells.log; exit 1; }
+
+.PHONY: cell-pictures
+cell-pictures:
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory build/$$level/6_final_cells.png BLOCK=$$level || exit 1; done
+
 # hand-off views
 # Each Liberty view is written in a session of its own, with one corner loaded.
 VIEW_CORNERS = SS TT FF
