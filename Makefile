@@ -132,9 +132,14 @@ cell-pictures:
 
 # hand-off views
 # Each Liberty view is written in a session of its own, with one corner loaded.
+# The kit has one set of RC rules, so the parasitics of the three corners come
+# from the same extraction. The func mode counts its port budgets from the
+# register of mean clock arrival at the corner, so each mode has an SDC for
+# each corner, such as gemm_tile_func_SS.sdc.
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEWS = $(BUILD)/views
+run_view = $(PNR_ENV) $(PNR) flow/stages/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb
 	ABSTRACT_FROM=6_final ABSTRACT_LEF=$@ $(PNR_ENV) $(PNR) flow/stages/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1
@@ -142,20 +147,85 @@ $(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb
 $(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb
 	VIEW_CORNER=$* VIEW_LIB=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*.log 2>&1
 
-$(VIEWS)/$(BLOCK).spef: $(BUILD)/6_final.odb
-	VIEW_CORNER=SS VIEW_SPEF=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_spef.log 2>&1
+$(VIEWS)/$(BLOCK)_%.spef: $(BUILD)/6_final.odb
+	VIEW_CORNER=$* VIEW_SPEF=$@ $(call run_view,views,views_$*_spef)
 
 $(VIEWS)/$(BLOCK)_%.sdc: $(BUILD)/6_final.odb
-	VIEW_CORNER=SS VIEW_MODE=$* VIEW_SDC=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*_sdc.log 2>&1
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SDC=$@ $(call run_view,views,views_$*_sdc)
 
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/$(BLOCK).gds
 	cp $(BUILD)/6_final.v $(VIEWS)/$(BLOCK).v
 
+# scan chains traced in the database; the top's run on through the tiles'
+# own chains, which it reads from the tile's views
+VIEW_SCAN_INPUTS_gemm_top = build/gemm_tile/views/gemm_tile_scan.txt
+
+$(VIEWS)/$(BLOCK)_scan.txt: $(BUILD)/6_final.odb $(VIEW_SCAN_INPUTS_$(BLOCK))
+	@mkdir -p $(VIEWS)
+	VIEW_SCAN=$@ $(call run_view,scan_view,views_scan)
+
+VIEW_FILES = $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK)_scan.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib $(VIEWS)/$(BLOCK)_$(corner).spef \
+		$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode)_$(corner).sdc))
+
 .PHONY: views
-views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(corner).lib) \
-	$(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v $(VIEWS)/$(BLOCK).spef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK)_$(mode).sdc)
+views: $(VIEW_FILES)
+
+# Flat timing of the top reads the netlists and parasitics of both levels'
+# sign-off runs, which follow the views, so it has a target of its own.
+FLAT_CORNERS = SS FF
+FLAT_PARTS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(VIEW_MODES),build/gemm_top/flat/$(corner)_$(mode).rpt))
+
+build/gemm_top/flat/%.rpt: FORCE
+	@mkdir -p $(dir $@) build/gemm_top/logs
+	BLOCK=gemm_top BUILD_DIR=build/gemm_top FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
+	FLAT_REPORT=$@ $(PNR_ENV) $(PNR) flow/stages/flat_timing.tcl > build/gemm_top/logs/flat_$*.log 2>&1 \
+		|| { tail -20 build/gemm_top/logs/flat_$*.log; exit 1; }
+	@grep -h '^FLAT ' build/gemm_top/logs/flat_$*.log
+
+build/gemm_top/views/gemm_top_flat_timing.rpt: $(FLAT_PARTS)
+	cat $^ > $@
+
+.PHONY: flat-timing
+flat-timing: build/gemm_top/views/gemm_top_flat_timing.rpt
+
+# the top's Liberty model against flat timing at the operand and result ports
+build/gemm_top/port_arcs/model_%.tsv: FORCE build/gemm_top/views/gemm_top_%.lib
+	@mkdir -p $(dir $@) build/gemm_top/logs
+	BLOCK=gemm_top BUILD_DIR=build/gemm_top ARCS_CORNER=$* ARCS_FROM=model ARCS_TABLE=$@ \
+	$(PNR_ENV) $(PNR) flow/stages/port_arcs.tcl > build/gemm_top/logs/port_arcs_model_$*.log 2>&1 \
+		|| { tail -20 build/gemm_top/logs/port_arcs_model_$*.log; exit 1; }
+
+build/gemm_top/port_arcs/%.rpt: build/gemm_top/port_arcs/model_%.tsv
+	BLOCK=gemm_top BUILD_DIR=build/gemm_top ARCS_CORNER=$* ARCS_FROM=flat ARCS_TABLE=$< ARCS_REPORT=$@ \
+	$(PNR_ENV) $(PNR) flow/stages/port_arcs.tcl > build/gemm_top/logs/port_arcs_flat_$*.log 2>&1 \
+		|| { tail -20 build/gemm_top/logs/port_arcs_flat_$*.log; exit 1; }
+
+.PHONY: port-arcs
+port-arcs: $(foreach corner,$(FLAT_CORNERS),build/gemm_top/port_arcs/$(corner).rpt)
+	@cat $^
+
+# both levels' views in order, then the top's flat timing
+.PHONY: all-views
+all-views:
+	$(MAKE) views BLOCK=gemm_tile
+	$(MAKE) views BLOCK=gemm_top
+	$(MAKE) flat-timing
+
+# The views read back in fresh timing sessions, each mode at each corner, as
+# an integrator reads them.
+READBACK_PARTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/readback/$(mode)_$(corner).rpt))
+
+$(BUILD)/readback/%.rpt: FORCE $(VIEW_FILES)
+	@mkdir -p $(dir $@)
+	READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) READBACK_REPORT=$@ \
+		$(call run_view,readback,readback_$*)
+	@grep -h '^READBACK ' $(BUILD)/logs/readback_$*.log
+
+.PHONY: readback
+readback: $(READBACK_PARTS)
 
 # early abstract from the floorplan, for the top's first floorplan
 .PHONY: early-abstract
@@ -174,8 +244,11 @@ signoff:
 
 # The own checks follow the sign-off run, whose parasitics some of them read,
 # and run whatever its verdict.
+# RELEASE=1 applies the release bars, under which an open item fails.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
+
 signoff-level: final views
-	@status=0; signoff run signoff/$(BLOCK).toml || status=1; \
+	@status=0; signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks BLOCK=$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory scan-shift BLOCK=$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory xcheck BLOCK=$(BLOCK) || status=1; \
@@ -213,8 +286,13 @@ versions:
 help:
 	@echo "make STAGE BLOCK=LEVEL     STAGE: synth floorplan place cts route final, LEVEL: $(LEVELS)"
 	@echo "make LEVEL-STAGE           the same"
-	@echo "make views BLOCK=LEVEL     LEF, Liberty at $(VIEW_CORNERS), GDS, netlist, SPEF and SDC"
+	@echo "make views BLOCK=LEVEL     LEF, GDS, netlist, scan chains, Liberty, SPEF and SDC at $(VIEW_CORNERS)"
+	@echo "make all-views             both levels' views, then the top's flat timing"
+	@echo "make flat-timing           the top's flat-timing report, from both levels' sign-off runs"
+	@echo "make readback BLOCK=LEVEL  the views read back in fresh timing sessions"
+	@echo "make port-arcs             the top's Liberty model against flat timing at its data ports"
 	@echo "make signoff               every level to GDS, its views and checks, then sign-off"
+	@echo "make signoff RELEASE=1     the same under the release bars"
 	@echo "make test                  the testbenches"
 
 clean:
