@@ -14,8 +14,19 @@ if {[info exists ::env(VIEW_MODE)]} {
 } else {
     set ::env(SDC_NO_DRIVERS) 1
 }
-load_stage 6_final
-extract_parasitics -ext_model_file $kit(rc_rules)
+
+# The mode's SDC picks the register of mean clock arrival as it is read, so
+# for the hand-off SDC the timer gets the extracted wires first, as in the
+# sign-off's own sessions.
+if {[info exists ::env(VIEW_SDC)]} {
+    read_kit_views
+    read_db $build/6_final.odb
+    extract_parasitics -ext_model_file $kit(rc_rules) -for_timing
+    read_constraints
+} else {
+    load_stage 6_final
+    extract_parasitics -ext_model_file $kit(rc_rules)
+}
 
 if {[info exists ::env(VIEW_LIB)]} {
     file mkdir [file dirname $::env(VIEW_LIB)]
