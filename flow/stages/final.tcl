@@ -11,7 +11,10 @@ check_placement
 check_layout_rules
 
 # timing on extracted wires at each corner
+# The extraction reaches the timer only through a SPEF read back.
 extract_parasitics -ext_model_file $kit(rc_rules)
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_stage 6_final extracted
 run_hook final
 

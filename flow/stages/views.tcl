@@ -15,18 +15,19 @@ if {[info exists ::env(VIEW_MODE)]} {
     set ::env(SDC_NO_DRIVERS) 1
 }
 
-# The mode's SDC picks the register of mean clock arrival as it is read, so
-# for the hand-off SDC the timer gets the extracted wires first, as in the
-# sign-off's own sessions.
-if {[info exists ::env(VIEW_SDC)]} {
-    read_kit_views
-    read_db $build/6_final.odb
-    extract_parasitics -ext_model_file $kit(rc_rules) -for_timing
-    read_constraints
-} else {
-    load_stage 6_final
-    extract_parasitics -ext_model_file $kit(rc_rules)
-}
+# The extraction reaches the timer only through a SPEF read back, and the
+# mode's SDC picks the register of mean clock arrival as it is read, so the
+# wires are read before the constraints and again after their loads. The
+# Liberty view then carries the tile's own clock tree and wire delays.
+read_kit_views
+read_db $build/6_final.odb
+extract_parasitics -ext_model_file $kit(rc_rules)
+set extracted $build/logs/views_[pid].spef
+write_spef $extracted
+read_spef $extracted
+read_constraints
+read_spef $extracted
+file delete $extracted
 
 if {[info exists ::env(VIEW_LIB)]} {
     file mkdir [file dirname $::env(VIEW_LIB)]
