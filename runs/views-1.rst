@@ -78,7 +78,9 @@ inputs and optimistic by 170 to 330 ps of setup at the outputs. The rest
 of the difference with wires is about the 5% derate of the flat side. The
 tile's model feeds the top's synthesis and sign-off, so it can change only
 with a new top netlist. The flat-timing check and report, which time the
-tile's netlist, are not affected.
+tile's netlist, are not affected. Commit 9b5de28, made while this record
+was written, reads the extracted wires back before each view is written, so
+views written from then on differ from the ones measured here.
 
 Read-back
 ---------
