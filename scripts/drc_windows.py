@@ -1,0 +1,82 @@
+# usage: drc_windows.py RUN_FOLDER...
+
+import collections
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+
+def window_count(run):
+    report = json.load(open(os.path.join(run, "report.json")))
+    for note in report["checks"]["drc"]["notes"]:
+        found = re.search(r"ran on (\d+) of the die's (\d+) windows", note)
+        if found:
+            return int(found.group(1)), int(found.group(2))
+    sys.exit(f"{run}: the drc notes give no window count")
+
+
+def grid_shape(windows, width, height):
+    # the grid whose windows are closest to square
+    shapes = [(nx, windows // nx) for nx in range(1, windows + 1) if windows % nx == 0]
+    return min(shapes, key=lambda s: abs(math.log((width / s[0]) / (height / s[1]))))
+
+
+def clip_window(path, nx, ny):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    die = top.bbox()
+    votes = collections.Counter()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == 235:
+            continue
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            centre = polygon.bbox().center()
+            column = min(nx - 1, int((centre.x - die.left) * nx / die.width()))
+            row = min(ny - 1, int((centre.y - die.bottom) * ny / die.height()))
+            votes[(column, row)] += 1
+    if not votes:
+        return None, die
+    return votes.most_common(1)[0][0], die
+
+
+def main(runs):
+    union = set()
+    total = None
+    for run in runs:
+        ran, windows = window_count(run)
+        clips = glob.glob(os.path.join(run, "drc", "window*.gds"))
+        if len(clips) != ran:
+            sys.exit(f"{run}: {len(clips)} clips, but the report says {ran} windows ran")
+        seen = set()
+        grid = None
+        for clip in clips:
+            if grid is None:
+                layout = db.Layout()
+                layout.read(clip)
+                box = layout.top_cells()[0].dbbox()
+                grid = grid_shape(windows, box.width(), box.height())
+            window, _ = clip_window(clip, *grid)
+            if window is None:
+                sys.exit(f"{clip}: no shapes to place the clip by")
+            seen.add(window)
+        if len(seen) != ran:
+            sys.exit(f"{run}: {ran} clips matched only {len(seen)} distinct windows")
+        if total not in (None, windows):
+            sys.exit(f"{run}: a die of {windows} windows among runs of {total}")
+        total = windows
+        union |= seen
+        print(f"{run}: {ran} of {windows} windows, grid {grid[0]} x {grid[1]}")
+    print(f"together: {len(union)} of {total} distinct windows")
+    missing = sorted(set((x, y) for x in range(grid[0]) for y in range(grid[1])) - union)
+    print("not checked (column, row from the south-west):", " ".join(f"{x},{y}" for x, y in missing) or "none")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
