@@ -74,10 +74,6 @@ if {$mode eq "func"} {
     # is left out here, so that repair does not chase it at the compute
     # period against the hold delay that the shift mode needs.
     set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
-    # Hold into the tiles reads up to 25 ps worse in flat timing than by
-    # the tiles' Liberty, so the layout mode asks for that much more hold
-    # margin at their clock pins.
-    set_clock_uncertainty -hold 33 [get_pins u_tile_*/clk]
 }
 
 # drivers and loads
