@@ -280,6 +280,7 @@ foreach name $tree_nets { assign_ndr -ndr clock_trunk -net $name }
 # tap, and its subtree grows beside the region's. The gates' own branches
 # are left as they are.
 set gated_nets {}
+set early_gates {}
 dict for {region tap} $tap_nets {
     set tap_input [[[[$tap getFirstOutput] getInst] findITerm A] getNet]
     foreach iterm [$tap getITerms] {
@@ -291,6 +292,7 @@ dict for {region tap} $tap_nets {
         if {![string match *_gates $region] && [$gated getITermCount] - 1 > $setup(early_gate_sinks)} {
             $iterm disconnect
             $iterm connect $tap_input
+            dict set early_gates [$inst getName] $region
             puts "clock: [$inst getName] with [expr {[$gated getITermCount] - 1}] registers ahead of the $region tap"
         }
     }
@@ -367,11 +369,16 @@ proc region_registers {iterms} {
 
 # Clock gates on a net, which belong to the branch of the buffer beside
 # them: a large gated branch hangs on the input of its region's first buffer
-# where the region's path has only that buffer.
-proc gate_loads {net} {
+# where the region's path has only that buffer. The north and south paths
+# share the region root, so a gate moved ahead of one region's tap stays
+# with that region.
+proc gate_loads {net branch} {
+    global early_gates
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { continue }
+        set name [[$iterm getInst] getName]
+        if {[dict exists $early_gates $name] && [dict get $early_gates $name] ne $branch} { continue }
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
     }
     return $loads
@@ -380,13 +387,14 @@ proc gate_loads {net} {
 # A chain of delay buffers in front of one tree buffer, beside it, and its
 # removal. The clock gates beside the buffer move behind the chain with it,
 # so that their branches get the same delay.
-proc delay_chain {first_name prefix count} {
+proc delay_chain {first_name branch count} {
     global layout setup
+    set prefix clk_$branch
     set first_inst [$layout findInst $first_name]
     set first [$first_inst findITerm A]
     lassign [box_microns [$first_inst getBBox]] x y
     set net [$first getNet]
-    set gates [gate_loads $net]
+    set gates [gate_loads $net $branch]
     $first disconnect
     foreach gate $gates { $gate disconnect }
     for {set index 0} {$index < $count} {incr index} {
@@ -401,11 +409,12 @@ proc delay_chain {first_name prefix count} {
     foreach gate $gates { $gate connect $net }
 }
 
-proc remove_delay_chain {first_name prefix count} {
+proc remove_delay_chain {first_name branch count} {
     global layout blocked
+    set prefix clk_$branch
     set first [[$layout findInst $first_name] findITerm A]
     set head [[[$layout findInst ${prefix}_delay_0] findITerm A] getNet]
-    set gates [gate_loads [$first getNet]]
+    set gates [gate_loads [$first getNet] $branch]
     $first disconnect
     foreach gate $gates { $gate disconnect }
     for {set index 0} {$index < $count} {incr index} {
@@ -479,12 +488,12 @@ dict for {branch first} $branches {
     set before [dict get $latencies $branch]
     set lag [expr {$target - $before}]
     if {$lag < $setup(balance_tolerance)} { continue }
-    route_estimate { delay_chain $first clk_$branch 4 }
+    route_estimate { delay_chain $first $branch 4 }
     set stage [expr {([branch_latency $branch] - $before) / 4}]
     set count [expr {max(0, round($lag / $stage))}]
     route_estimate {
-        remove_delay_chain $first clk_$branch 4
-        if {$count} { delay_chain $first clk_$branch $count }
+        remove_delay_chain $first $branch 4
+        if {$count} { delay_chain $first $branch $count }
     }
     puts [format "clock: %s %.1f ps, %d delay buffers of %.1f ps, now %.1f ps" \
         $branch $before $count $stage [branch_latency $branch]]

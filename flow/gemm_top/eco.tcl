@@ -5,9 +5,12 @@
 # are measured again on extracted wires and the earlier ones delayed to the
 # latest. The SRAM inputs, the tile hops and the input ports meet hold
 # narrowly, so the endpoints that miss are repaired and the router completes
-# their nets. The extraction is read for timing at once.
+# their nets. The extraction reaches timing through a SPEF read back.
 set layout [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $kit(rc_rules)
+set extracted $build/5_eco.spef
+extract_parasitics -ext_model_file $kit(rc_rules)
+write_spef $extracted
+read_spef $extracted
 
 # registers behind a clock net, through the tree's buffers and gates
 proc tree_registers {net} {
@@ -123,7 +126,9 @@ if {$inserted || $eco_hold < $setup(eco_hold_margin) || $eco_setup < $setup(eco_
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $setup(route_iterations) -verbose 0
-    extract_parasitics -for_timing -ext_model_file $kit(rc_rules)
+    extract_parasitics -ext_model_file $kit(rc_rules)
+    write_spef $extracted
+    read_spef $extracted
     puts "eco: after the round setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 }
 
