@@ -62,6 +62,7 @@ set setup(first_stage) {*.meta*}
 
 # placement
 set setup(density) 0.60
+set setup(split_ties) 1
 set setup(port_buffer) BUFx2_ASAP7_75t_L
 
 # clock tree
