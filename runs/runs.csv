@@ -19,3 +19,5 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 111,gemm_top,final,-14.2,-268.4,13.7,,,8041.5,,60545,d501583,gated branches behind the balance delay: skew 51.7 ps; quick sign-off: setup -14.2 ps on 31 input endpoints (per-corner port reference)
 112,gemm_top,final,7.4,0.0,15.1,13,0,8006.7,,59940,d7c5a85,port setup margin; quick sign-off passes; skew 47.3 ps and insertion 522.7 ps at SS
 113,gemm_top,final,8.0,0.0,14.4,181,0,7903.6,54.7,59737,5222f6f,six-row supply stacks; whole sign-off SIGNOFF PASS; skew 55.6 ps and insertion 522.0 ps at SS
+114,gemm_top,final,-11.6,-40.2,14.8,,0,7822.9,,57542,8755b99,tile views with wires and clock gates kept with their region (a first rebuild stopped at global route at -156.8 ps); quick sign-off: setup -11.6 ps on 6 endpoints from a constant register pulled north by a shared tie net
+115,gemm_top,final,17.1,0.0,14.5,126,0,7785.3,,58062,2763bd0,one tie cell a load before placement; quick sign-off passes; flat setup +16.0 ps and hold +8.7 ps; skew 60.1 ps and insertion 542.9 ps at SS
