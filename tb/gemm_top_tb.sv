@@ -139,18 +139,28 @@ module gemm_top_tb;
   // edges of each clock, up to the present one, since its reset was asserted
   int compute_reset_edges = 0;
   int register_reset_edges = 0;
+  // edges of each clock since its reset pin rose, and whether that reset
+  // had taken effect
+  int compute_release_edges = 0;
+  bit compute_reset_taken = 1'b0;
+  int register_release_edges = 0;
+  bit register_reset_taken = 1'b0;
 
   // A reset asserted at the very instant of an edge counts as after it.
   always @(posedge clk) begin
     cycle = cycle + 1;
     rst_n_edge_before = rst_n_at_edge;
     rst_n_at_edge = rst_n || compute_reset_time == $realtime;
+    if (rst_n_at_edge && compute_reset_edges > 0) compute_reset_taken = compute_reset_edges >= RESET_EFFECT_EDGES;
+    compute_release_edges = rst_n_at_edge ? compute_release_edges + 1 : 0;
     compute_reset_edges = rst_n_at_edge ? 0 : compute_reset_edges + 1;
   end
 
   always @(posedge reg_clk) begin
     reg_rst_n_at_edge = reg_rst_n || register_reset_time == $realtime;
     reg_req_at_edge = reg_req;
+    if (reg_rst_n_at_edge && register_reset_edges > 0) register_reset_taken = register_reset_edges >= RESET_EFFECT_EDGES;
+    register_release_edges = reg_rst_n_at_edge ? register_release_edges + 1 : 0;
     register_reset_edges = reg_rst_n_at_edge ? 0 : register_reset_edges + 1;
   end
 
@@ -166,6 +176,15 @@ module gemm_top_tb;
 
   function automatic bit in_register_reset();
     return register_reset_edges >= RESET_EFFECT_EDGES;
+  endfunction
+
+  // The domain works again from the fifth edge after the pin rises, so the
+  // outputs are still 0 at the four edges before it. In scan_mode the pin
+  // drives the reset directly and this does not apply.
+  localparam int RELEASE_EDGES = 4;
+
+  function automatic bit in_compute_release();
+    return !scan_mode && compute_reset_taken && compute_release_edges >= 1 && compute_release_edges <= RELEASE_EDGES;
   endfunction
 
   // transfers at the edge just passed are ordinary ones
@@ -376,6 +395,10 @@ module gemm_top_tb;
       if (act_ready !== 1'b0) fail("act_ready is not 0 in compute reset");
       if (wgt_ready !== 1'b0) fail("wgt_ready is not 0 in compute reset");
       if (res_valid !== 1'b0) fail("res_valid is not 0 in compute reset");
+    end else if (in_compute_release()) begin
+      if (act_ready !== 1'b0) fail($sformatf("act_ready is not 0 at edge %0d of clk after rst_n rose", compute_release_edges));
+      if (wgt_ready !== 1'b0) fail($sformatf("wgt_ready is not 0 at edge %0d of clk after rst_n rose", compute_release_edges));
+      if (res_valid !== 1'b0) fail($sformatf("res_valid is not 0 at edge %0d of clk after rst_n rose", compute_release_edges));
     end
 
   // a compute reset ends the stream and its feeders
@@ -413,12 +436,18 @@ module gemm_top_tb;
     host_abandoned = 1'b1;
   end
 
+  // The register domain samples its first request at the fifth edge after
+  // reg_rst_n rises, and acknowledges it four edges later at the earliest.
+  localparam int FIRST_ACK_EDGES = 9;
+
   // handshake rules at the port
   always @(negedge reg_clk) begin
     if (in_register_reset()) begin
       if (reg_ack !== 1'b0) fail("reg_ack is not 0 in register reset");
     end else if (reg_rst_n_at_edge) begin
       if (reg_ack && !reg_ack_seen && !reg_req_at_edge) fail("reg_ack rose without a request");
+      if (reg_ack && !reg_ack_seen && !scan_mode && register_reset_taken && register_release_edges < FIRST_ACK_EDGES)
+        fail($sformatf("reg_ack rose at edge %0d of reg_clk after reg_rst_n rose", register_release_edges));
       if (!reg_ack && reg_ack_seen && reg_req_at_edge) fail("reg_ack fell while reg_req was 1");
     end
     reg_ack_seen = reg_ack;
@@ -1346,6 +1375,7 @@ module gemm_top_tb;
   // resets in mid-traffic
   task automatic test_resets();
     stream_t s;
+    scan_mode_resets();
     load_gamma_beta(64);
 
     // a compute reset alone ends the stream, the registers return to reset
@@ -1428,6 +1458,68 @@ module gemm_top_tb;
     s = random_stream(0, 2);
     s.feed_lead = 0;
     run_stream(s);
+  endtask
+
+  // In scan_mode the reset synchronizers are bypassed and each pin resets
+  // its domain itself: the outputs are 0 from the first edge of the domain's
+  // clock after the pin falls, and the domain works from the first edge
+  // after it rises.
+  task automatic scan_mode_resets();
+    int waited;
+    write_depth(MIN_DEPTH + 7);
+    write_register(ADDR_BLOCKS, 5);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    if (act_ready !== 1'b1 || wgt_ready !== 1'b1) fail("bench: the operand ports are not ready before the reset in scan_mode");
+
+    // compute reset
+    #(period_ns * 0.1);
+    compute_reset_time = $realtime;
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= COMPUTE_RESET_CYCLES; edge_count++) begin
+      @(negedge clk);
+      if (act_ready !== 1'b0 || wgt_ready !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("act_ready %b, wgt_ready %b, res_valid %b at edge %0d of clk after rst_n fell in scan_mode",
+                       act_ready, wgt_ready, res_valid, edge_count));
+    end
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (act_ready !== 1'b1 || wgt_ready !== 1'b1)
+      fail($sformatf("act_ready %b, wgt_ready %b at the first edge of clk after rst_n rose in scan_mode", act_ready, wgt_ready));
+    reset_register_model();
+    operand_ports_open = 1'b1;
+    expect_register(ADDR_DEPTH, RESET_DEPTH, "K after a compute reset in scan_mode");
+    expect_register(ADDR_BLOCKS, RESET_BLOCKS, "BLOCKS after a compute reset in scan_mode");
+
+    // register reset while reg_ack is 1; the host drops reg_req with it
+    write_depth(MIN_DEPTH + 9);
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_STATUS;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) fail("no reg_ack for the read before the register reset in scan_mode");
+    #(REG_PERIOD_NS * 0.1);
+    register_reset_time = $realtime;
+    reg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= REGISTER_RESET_CYCLES; edge_count++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack is 1 at edge %0d of reg_clk after reg_rst_n fell in scan_mode", edge_count));
+    end
+    #(REG_PERIOD_NS * 0.1);
+    reg_rst_n = 1'b1;
+    expect_register(ADDR_DEPTH, MIN_DEPTH + 9, "K in the first access after a register reset in scan_mode");
+
+    // back to functional operation once both synchronizers have released
+    repeat (8) @(negedge reg_clk);
+    scan_mode = 1'b0;
+    expect_register(ADDR_STATUS, 0, "STATUS after scan_mode");
   endtask
 
   // Each reset asserted at each phase of a register read and write.
