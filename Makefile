@@ -252,7 +252,11 @@ signoff-level: final views
 	$(MAKE) --no-print-directory checks BLOCK=$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory scan-shift BLOCK=$(BLOCK) || status=1; \
 	$(MAKE) --no-print-directory xcheck BLOCK=$(BLOCK) || status=1; \
+	for view in $(SIGNED_VIEWS_$(BLOCK)); do $(MAKE) --no-print-directory $$view || status=1; done; \
 	exit $$status
+
+# views that read the sign-off runs, written once a level's run is done
+SIGNED_VIEWS_gemm_top = flat-timing
 
 signoff-quick: final
 	signoff run signoff/$(BLOCK).toml --only slack,electrical --out $(SIGNOFF_OUT)
