@@ -2,71 +2,113 @@ Thielsen-GEMM integration notes
 ===============================
 
 Thielsen-GEMM is delivered as one hardened block, gemm_top, which contains
-16 placed copies of the hardened tile gemm_tile. The NPU places sixteen
-gemm_top blocks. This document states what the integrator receives and what
-the block expects of its surroundings. Ports, registers and number formats
-are given in the interface specification; the floorplan and clocking are
-derived in the implementation plan.
+16 placed copies of the hardened tile gemm_tile and nine SRAMs. The NPU
+places sixteen gemm_top blocks. Ports, registers and number formats are
+given in the interface specification, and the floorplan and clocking are
+derived in the implementation plan. The figures below come from the signed
+layouts, the tile of run 008 and the top of run 115, and each names the run
+or report that gave it.
 
 Views
 -----
 
-``make final views BLOCK=gemm_tile`` and then ``make final views
-BLOCK=gemm_top`` write the views of each level to ``build/LEVEL/views/``:
+``make all-views`` writes the views of both levels, tile first, from each
+level's final database into ``build/LEVEL/views/``, and then the top's
+flat-timing report. ``make views BLOCK=LEVEL`` writes one level's views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - abstract
      - LEVEL.lef
-     - pins, obstructions over M1 to M6 (tile) or M1 to M7 (top), supply pins
+     - outline, pins and obstructions over the signal layers, supply pins
    * - layout
      - LEVEL.gds
-     - the top's GDS holds the tile's layout; SRAMs are black boxes
+     - the top's GDS holds the tile's layout, placed 16 times; the SRAMs are
+       empty cells of the kit's abstract
    * - netlist
      - LEVEL.v
-     - the routed netlist with the scan chains stitched
+     - the routed netlist with the scan chains stitched, fill and tap cells
+       included
+   * - scan chains
+     - LEVEL_scan.txt
+     - each chain's scan_in and scan_out ports, clock, length, inversion and
+       first and last register, traced in the database, and the shift
+       mode's settings
    * - Liberty
      - LEVEL_SS.lib, LEVEL_TT.lib, LEVEL_FF.lib
-     - one session a corner, from an SDC without a driving cell
+     - one timing session a corner, on extracted wires, from the constraints
+       without a driving cell
    * - parasitics
-     - LEVEL.spef
-     - extracted from the final layout
+     - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
+     - the kit has one set of RC rules, so the three are one extraction
    * - constraints
-     - LEVEL_func.sdc, LEVEL_shift.sdc
-     - the constraints of each mode as read by timing
+     - LEVEL_func_C.sdc, LEVEL_shift_C.sdc for C in SS, TT and FF
+     - each mode as timing reads it at that corner, standing alone; the
+       func mode's port budgets name the register nearest the mean clock
+       arrival at that corner
+   * - flat timing
+     - gemm_top_flat_timing.rpt
+     - both levels' netlists linked with their parasitics, timed at SS and
+       FF in the func and shift modes
 
-Figures that rest on the SRAMs' typical-only model (SRAM paths, the top's
-power) are estimates.
+The views were read back once in fresh timing sessions, as an integrator
+reads them (runs/views-1.rst).
 
 Outline and pins
 ----------------
 
-The tile is a square of 72.90 um. Its horizontal M6 supply straps stand on a
-pitch of 7.69 um, with VDD at y = 6.308 + 7.69k um and VSS at
-y = 2.463 + 7.69k um in tile coordinates.
+The tile is a square die of 72.90 x 72.90 um. Its horizontal M6 supply
+straps stand on a pitch of 7.69 um, with VDD at y = 6.308 + 7.69k um and VSS
+at y = 2.463 + 7.69k um in tile coordinates. It routes signals on M1 to M6.
 
-The top places the tiles on a pitch of ten tile strap pitches (76.896 um,
-a channel of about 4 um) in the north of its core, and the nine SRAMs in one
-row along the south edge. Weights enter on the north edge at the x of each
-array column, activations and the register port on the west edge, results
-leave on the south edge, and the compute clock and reset pins stand at the
-south-west corner. Run 112's core is 314.9 x 409.3 um.
+The top is a die of 319.248 x 413.64 um with its core inset by 2.16 um. Its
+signal pins are on M4 (west edge) and M5 (north and south edges):
+
+=========== ===== ====================================================
+Edge        Layer Pins
+=========== ===== ====================================================
+north       M5    wgt_data[255:0], wgt_valid, wgt_ready
+west        M4    act_data[127:0], act_valid, act_ready, reg_clk,
+                  reg_rst_n, reg_req, reg_write, reg_addr[31:0],
+                  reg_wdata[31:0], reg_ack, reg_rdata[31:0], scan_en,
+                  scan_mode, scan_in[19:0], scan_out[19:0]
+south       M5    clk and rst_n at the south-west corner,
+                  res_data[15:0], res_valid, res_ready
+=========== ===== ====================================================
+
+The supplies VDD and VSS are pins on M9. The top's grid runs on M8
+(horizontal) and M9 (vertical) and reaches the tiles' M6 straps and the
+SRAMs' M4 rails by via stacks. The parent connects to the M9 straps from
+16 um bump pads in a checkerboard of VDD and VSS, 38.88 um apart in x and
+38.25 um in y, whose centres are listed as the sign-off's power sources in
+``signoff/gemm_top.power.toml``.
 
 Clocks
 ------
 
-The compute clock ``clk`` must arrive at the block's clock pin; insertion
-delay inside the block is at most 595 ps to any register and skew at most
-100 ps. The operand feeders and the result sink must be clocked with an
-insertion delay matched to the mean arrival at the block's port registers,
-because the operand and result budgets (400 ps for activations, 356 ps for
-weights, 445 ps for results) count from that mean. Run 112 measured 522.7 ps of
-insertion and 47.3 ps of skew at SS. The register clock ``reg_clk`` is
-asynchronous to ``clk`` and its budget of 2.0 ns counts from the pin.
+The compute clock ``clk`` enters at the south-west corner. Flat timing of
+run 115 (``make flat-timing``) gives:
+
+======================================== ========== ==========
+Figure                                   SS         FF
+======================================== ========== ==========
+insertion delay, to any register         542.9 ps   350.6 ps
+mean arrival at the registers            488.3 ps   315.9 ps
+skew across the block                    56.4 ps    34.4 ps
+skew within a tile                       10.7 ps    8.8 ps
+neighbouring tiles, widest pair          21.7 ps    15.7 ps
+======================================== ========== ==========
+
+The operand and result budgets (400 ps on activations, 356 ps on weights,
+445 ps on results) count from the mean clock arrival at the block's
+registers, so the operand feeders and the result sink must be clocked with
+an insertion delay matched to it: 488 ps at SS and 316 ps at FF. The
+register clock ``reg_clk`` is asynchronous to ``clk``, and the register
+port's budget of 2.0 ns each way counts from the pin.
 
 Resets
 ------
@@ -81,30 +123,40 @@ them without a synchronizer. At power-up both must be asserted, and
 ``reg_clk``. The minimum lengths are 16 cycles of ``clk`` for ``rst_n`` and
 4 cycles of ``reg_clk`` for ``reg_rst_n``, with both clocks running.
 
-Power
------
-
-The top's grid runs on M8 (horizontal) and M9 (vertical), with via stacks
-onto the tiles' M6 straps and M5 straps across the SRAMs' M4 rails. The
-supply enters at 16 um bump pads in a checkerboard of VDD and VSS, 38.88 um
-apart in x and 38.25 um in y. The pad centres and their source points on M9
-are listed in ``signoff/gemm_top.power.toml``, which the floorplan stage
-generates. The static IR-drop budget of 3% per rail is shared out as 1.0%
-inside a tile and 2.0% at the top.
-
 Test
 ----
 
-The block has 20 scan chains in the shift mode (``scan_en`` and
-``scan_mode`` at 1, 100 MHz). Chains 0 to 15 run through the four tiles of a
-tile column in series (chain 4c + i through tile column c), chains 16 to 18
-hold the top's own compute-clock registers and chain 19 its register-clock
-registers. The scan flops have an inverting output, so a chain's output is
-the input inverted once for each flop and inverter on it; ``make scan-shift``
-shifts a pattern through every chain of a level's routed netlist. In
-``scan_mode`` the reset synchronizers are bypassed, so the tester drives
-both resets. The asynchronous stages of the two reset synchronizers are on no
-chain.
+Scan is full, and shifts at 100 MHz on both clocks in the shift mode. The
+tester must hold ``scan_en`` and ``scan_mode`` at 1, and ``act_data``,
+``act_valid``, ``wgt_data``, ``wgt_valid`` and ``res_ready`` at 0, while it
+shifts. In ``scan_mode`` the reset synchronizers are bypassed, so the
+tester drives both resets. The 20 chains of the top (``gemm_top_scan.txt``):
+
+====== ========= ======= ========= =====================================
+Chain  Clock     Length  Inverts   Registers
+====== ========= ======= ========= =====================================
+0-15   clk       3,712   no        chain 4c + i runs through chain i of
+       to 3,728                    the four tiles of tile column c
+16, 17 clk       2,557   yes       the top's own compute-clock registers
+18     clk       2,556   no        the top's own compute-clock registers
+19     reg_clk   102     no        the register port
+====== ========= ======= ========= =====================================
+
+The asynchronous stages of the two reset synchronizers are on no chain.
+``make scan-shift BLOCK=LEVEL`` shifts a pattern through every chain of a
+level's routed netlist.
+
+Power
+-----
+
+The static IR-drop budget of 3% per rail is shared out as 1.0% inside a
+tile, from its M6 pins, and 2.0% at the top, from the bump pads to the tiles'
+and SRAMs' pins. The sign-off of run 115 (draw at seed 1) gives 337.6 mW at
+the workload (K = 256, W = 512, TT), of which 318.0 mW are the tiles and
+SRAMs, and a static drop from the bump pads of 1.71% on VDD and 1.09% on
+VSS. With the tile's own 0.35% (run 008) the block uses at most 2.06% of
+the 3%, which leaves 0.94% of the supply to the parent's grid and bumps
+above the block's M9 pins.
 
 Operand streams
 ---------------
@@ -112,6 +164,18 @@ Operand streams
 The feeders present operands pre-skewed as the interface specification
 states: activation row r is delayed by r transfers and weight column c by c
 transfers, and a stream of P passes has P x K + 31 transfers on each port.
-The reduction depth K must be at least 24. With K of 256 or more and the
-result sink always ready the block takes a transfer on both ports in every
-cycle and returns two results per cycle.
+The reduction depth K must be at least 24, and a K write below 24 is refused
+(STATUS.k_refused). WIDTH selects 64, 128, 256 or 512 columns. With K of
+256 or more and the result sink always ready the block takes a transfer on
+both ports in every cycle and returns two results per cycle. Below K = 256
+the array waits for the drain of the previous pass, and results stay
+correct.
+
+Estimates and sampling
+----------------------
+
+The SRAMs have a typical-only timing model, so the SRAM paths are timed
+with a 10% derate and are estimates, as is the SRAMs' share of the power.
+The sign-off's DRC deck checks a sample of windows in each run; the draws
+that were run and the windows that they covered together are recorded in
+runs/draws-1.rst. The SRAMs are black boxes in DRC and LVS.
