@@ -262,11 +262,62 @@ follows it.
 Sizes and results
 -----------------
 
-At ROWS_PER_TILE = 4 synthesis gives 18,838 cells a tile and 29,307 at the
-top, and the layouts hold 21,050 cells a tile and 59,737 at the top, the
-clock trees, repair and hold cells included: 396,537 placed cells in all,
-against about 420,000 planned. Three rows a tile would give about 300,000
-and 384 MACs per cycle, so the build keeps four.
+At ROWS_PER_TILE = 4 synthesis gives 18,838 cells a tile and 29,185 at the
+top, and the layouts hold 21,050 cells a tile (run 008) and 58,062 at the
+top (run 115), the clock trees, repair and hold cells included: 394,862
+placed cells in all, against about 420,000 planned. Three rows a tile would
+give about 300,000 and 384 MACs per cycle, so the build keeps four.
+
+The placed cells of the signed databases, by kind (``make cell-kinds
+BLOCK=LEVEL``; runs/113-repair-cost.rst gives how each kind is told apart):
+
+=============================================== ========= ======= ========== ========
+Kind                                            Top cells Top um2 Tile cells Tile um2
+=============================================== ========= ======= ========== ========
+clock trunk, H-tree and balance delay buffers          49    10.8          0      0.0
+clock tree buffers, tree builder                      536   100.5        285     47.8
+clock gates                                            95    24.9         64     16.8
+registers (scan flops and flops off the chains)     7,776 2,834.8      3,718  1,355.2
+combinational logic, synthesized                   21,028 2,156.5     14,951  1,519.7
+tie cells                                           1,038    45.4          1      0.0
+hold delay cells, with resized repair buffers      13,277   859.0      1,461     93.0
+port buffers                                          235    17.9        313     23.3
+slew, capacitance and long-wire buffers            11,230   989.0        117     16.9
+setup repair buffers and rebuilt logic              2,798   256.8        140     13.3
+standard cells, the flow's count                   58,062 7,295.6     21,050  3,086.2
+well taps and end caps                             16,793   489.7        800     23.3
+=============================================== ========= ======= ========== ========
+
+Hold delay cells are the largest share of the top's added cells. By the
+path that each serves in the func mode at FF (``make hold-paths``), 6,594
+sit on the top's own scan hops (a register's QN to the next one's SI),
+1,730 on the operand ports, 1,107 on top registers that drive the tiles'
+inputs, 2,479 on logic into register inputs and the rest on the SRAM
+inputs, the register port and the scan inputs. The causes are these:
+
+* Scan hops have about 10 ps of hold slack of their own at FF, because
+  neighbouring flops share all but the last clock buffers, and the flow
+  repairs every endpoint to 10 ps and, in the routed round, to 15 ps. On
+  run 113 about 6,400 of these cells lay on paths that would keep hold at
+  both corners without them (runs/113-repair-cost.rst).
+* The operand ports' budgets count from a reference register whose clock
+  the derate takes early, against a capture clock taken late, so those
+  cells are needed.
+* The tile inputs' cells followed from the layout mode's extra hold margin
+  of 33 ps at the tile clock pins, which stood in for the tile's clock tree
+  wires that its Liberty views left out. That was a fault of the views and
+  the constraints, and it was fixed: the views carry the wires and the
+  margin is gone (runs/115-top-views-with-wires.rst), which took the top
+  from 14,655 hold cells to 12,937 and 59,737 placed cells to 58,062.
+* The tile hops carry few cells, since neighbouring tiles see their clock
+  within 8.8 ps at SS (run 115), so the floorplan's channels and the
+  H-tree are not a cause.
+
+What remains is a saving of area and power only, mainly the scan hops'
+margin, about 460 um2 or 6% of the top's standard-cell area as estimated
+on run 113. It waits for
+a later release, which would repair the scan hops to the sign-off's own
+margin and keep the routed round's 15 ps at the ports, SRAMs and tiles.
 
 The specification gives its cell counts as estimates, and the sizes are
 judged against them here. The locked limits set the sign-off's `cells` to
@@ -275,15 +326,16 @@ judged against them here. The locked limits set the sign-off's `cells` to
 about half. That setting is a planning ceiling: the sign-off's size bar of
 1.5 times it admits 75,000 and 60,000 synthesized cells, where the
 specification's figures would give 37,500 and 30,000. The designs have
-18,838 and 29,307, within both, so no check fails under the ceiling.
+18,838 and 29,185, within both, so no check fails under the ceiling.
 
 The sign-off command passes at both levels: the tile on its run 008 and the
-top on run 113 (commit 5222f6f). The measured figures, each with its run,
-are in the README's table of targets. Flat timing across the hierarchy
-gives the accumulate loop +85.3 ps of setup at SS and +41.1 ps of hold at
-FF, clock insertion of 522.0 ps and skew of 55.6 ps at SS.
+top on run 115. The measured figures, each with its run, are in the README's
+table of targets. Flat timing across the hierarchy of run 115 gives the
+accumulate loop +85.3 ps of setup at SS and +41.1 ps of hold at FF, clock
+insertion of 542.9 ps and skew of 56.4 ps at SS.
 
 The outlines that the specification's utilization gives, from the signed
 layouts: the tile a square die of 72.90 x 72.90 um (5,314 um2) at 60.3%,
 and the top a die of 319.25 x 413.64 um (132,054 um2) around a core of
-314.9 x 409.3 um at 54.7% as counted flat.
+314.9 x 409.3 um at 54.6% as counted flat (run 115). Both are held as goals
+on the die area by the locked limits.
