@@ -18,7 +18,12 @@ source $kit(dir)/setRC.tcl
 if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } else {
+    # the extraction reaches the timer only through a SPEF read back
     extract_parasitics -ext_model_file $kit(rc_rules)
+    set extracted [file join [file dirname $::env(LAYOUT_DEF)] clock_tree_check.spef]
+    write_spef $extracted
+    read_spef $extracted
+    file delete $extracted
 }
 
 set figures {}
