@@ -224,6 +224,8 @@ module gemm_top_tb;
   bit feed_on = 1'b0;
   int act_gap = 0;
   int weight_gap = 0;
+  // the weight transfer of this number is not offered while it is set
+  int weight_hold_at = -1;
   int act_taken = 0;
   int weight_taken = 0;
   logic act_ready_seen = 1'b0;
@@ -289,7 +291,7 @@ module gemm_top_tb;
       act_data = act_transfer(act_taken);
       act_valid = 1'b1;
     end
-    if (!wgt_valid && feed_on && weight_taken < feed_total && !chance(weight_gap)) begin
+    if (!wgt_valid && feed_on && weight_taken < feed_total && weight_taken != weight_hold_at && !chance(weight_gap)) begin
       wgt_data = weight_transfer(weight_taken);
       wgt_valid = 1'b1;
     end
@@ -953,6 +955,40 @@ module gemm_top_tb;
     end
   endtask
 
+  // With the nominal clocks the held step meets the stop at a lead of 7 or 8
+  // edges of clk after the edge of reg_clk that samples the request. The
+  // leads around those allow for a cycle more or less.
+  localparam int STOP_LEAD_FIRST = 6;
+  localparam int STOP_LEAD_LAST = 10;
+
+  // A stop aimed at the last step of row block 0 of two, with row block 1
+  // already begun, so that the stream keeps both whatever the stop's cycle.
+  // The last weight of row block 0 is held until `lead` edges of clk after
+  // the stop request is sampled, which moves that step across the cycles in
+  // which the stop can take effect, while the activation queue holds row
+  // block 1's first transfers.
+  task automatic stop_at_last_step(int lead);
+    int per_block = stream_width / COLS * stream_depth;
+    int waited = 0;
+    weight_hold_at = per_block - 1;
+    while (stream_running && act_taken < per_block + QUEUE_DEPTH - 1 && waited < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (act_taken != per_block + QUEUE_DEPTH - 1 || weight_taken != per_block - 1)
+      fail($sformatf("bench: %0d activation and %0d weight transfers taken before the stop at the end of row block 0",
+                     act_taken, weight_taken));
+    fork
+      write_register(ADDR_CONTROL, STOP);
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        repeat (lead) @(posedge clk);
+        weight_hold_at = -1;
+      end
+    join
+  endtask
+
   // random stream within the small sizes
   function automatic stream_t random_stream(int max_width_code, int max_blocks);
     stream_t s;
@@ -1209,6 +1245,17 @@ module gemm_top_tb;
     begin_stream(s);
     stop_near_boundary(0, $urandom_range(0, 12));
     check_stream_end(stream_passes);
+
+    // stop in the last step of the next to last row block
+    s = steady_stream(MIN_DEPTH, 0, 2);
+    s.mixed_data = 1'b1;
+    program_stream(s);
+    for (int lead = STOP_LEAD_FIRST; lead <= STOP_LEAD_LAST; lead++) begin
+      prepare_stream(s);
+      begin_stream(s);
+      stop_at_last_step(lead);
+      check_stream_end(stream_passes);
+    end
   endtask
 
   // register file
@@ -1455,8 +1502,15 @@ module gemm_top_tb;
     expect_register(ADDR_STATUS, 0, "STATUS after both resets");
     expect_register(ADDR_DEPTH, RESET_DEPTH, "K after both resets");
     expect_register(ADDR_STALLS, 0, "STALLS after both resets");
+
+    // Passes longer than a column block's drain and a sink that is always
+    // ready let the normalize empty its result queue between the two row
+    // blocks, so that busy is seen to last across that pause after a reset.
     s = random_stream(0, 2);
     s.feed_lead = 0;
+    s.blocks = 2;
+    s.depth = $urandom_range(PAIRS * ROWS + 4, PAIRS * ROWS + 40);
+    s.res_gap = 0;
     run_stream(s);
   endtask
 
