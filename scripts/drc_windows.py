@@ -4,11 +4,14 @@ import collections
 import glob
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
 
 import klayout.db as db
+
+WORKERS = int(os.environ.get("DRC_WINDOW_WORKERS", "4"))
 
 
 def window_count(run):
@@ -54,15 +57,14 @@ def main(runs):
         clips = glob.glob(os.path.join(run, "drc", "window*.gds"))
         if len(clips) != ran:
             sys.exit(f"{run}: {len(clips)} clips, but the report says {ran} windows ran")
+        layout = db.Layout()
+        layout.read(clips[0])
+        box = layout.top_cells()[0].dbbox()
+        grid = grid_shape(windows, box.width(), box.height())
+        with multiprocessing.Pool(WORKERS) as pool:
+            placed = pool.starmap(clip_window, [(clip, *grid) for clip in clips])
         seen = set()
-        grid = None
-        for clip in clips:
-            if grid is None:
-                layout = db.Layout()
-                layout.read(clip)
-                box = layout.top_cells()[0].dbbox()
-                grid = grid_shape(windows, box.width(), box.height())
-            window, _ = clip_window(clip, *grid)
+        for clip, (window, _) in zip(clips, placed):
             if window is None:
                 sys.exit(f"{clip}: no shapes to place the clip by")
             seen.add(window)
