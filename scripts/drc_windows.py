@@ -68,14 +68,19 @@ def main(runs):
             if window is None:
                 sys.exit(f"{clip}: no shapes to place the clip by")
             seen.add(window)
-        if len(seen) != ran:
-            sys.exit(f"{run}: {ran} clips matched only {len(seen)} distinct windows")
+        # A clip over a sparse window can draw most of its shapes from a
+        # neighbour's margin, so two clips may land on one window; the count
+        # is then a lower bound, and the line says so.
+        shared = ran - len(seen)
+        if shared < 0 or shared > ran // 50:
+            sys.exit(f"{run}: {ran} clips matched {len(seen)} distinct windows")
         if total not in (None, windows):
             sys.exit(f"{run}: a die of {windows} windows among runs of {total}")
         total = windows
         union |= seen
-        print(f"{run}: {ran} of {windows} windows, grid {grid[0]} x {grid[1]}")
-    print(f"together: {len(union)} of {total} distinct windows")
+        note = f", {shared} clips placed on a window already counted" if shared else ""
+        print(f"{run}: {ran} of {windows} windows, grid {grid[0]} x {grid[1]}{note}")
+    print(f"together: at least {len(union)} of {total} distinct windows")
     missing = sorted(set((x, y) for x in range(grid[0]) for y in range(grid[1])) - union)
     print("not checked (column, row from the south-west):", " ".join(f"{x},{y}" for x, y in missing) or "none")
 
