@@ -1,0 +1,59 @@
+Thielsen-GEMM release notes
+===========================
+
+Release 1.0
+-----------
+
+Release 1.0 delivers the hardened block gemm_top with its 16 copies of the
+hardened tile gemm_tile, built from commit RELEASE_COMMIT. Both levels are
+rebuilt from a clean checkout by ``make signoff RELEASE=1``, which gives
+SIGNOFF PASS under the release bars at both levels with the own checks
+passing (runs/release-1.rst).
+
+Views
+~~~~~
+
+Each level delivers, in ``build/LEVEL/views/``: the LEF abstract, the GDS
+(the top's with the tile merged in), the routed scan netlist with a
+description of its scan chains, Liberty at SS, TT and FF, SPEF, and the SDC
+of the func and shift modes at each corner. The top adds the flat-timing
+report of both levels' netlists together. The integration notes describe
+each view, the pins, clocks, resets, test and power.
+
+Main figures
+~~~~~~~~~~~~
+
+============================================ ================ ================
+Figure                                       gemm_tile (008)  gemm_top (115)
+============================================ ================ ================
+setup slack at SS (889 ps)                   +50.6 ps         +17.1 ps
+hold slack at SS and FF                      +8.7 ps          +14.5 ps
+flat timing, setup / hold                                     +16.0 / +8.7 ps
+accumulate loop, setup SS / hold FF (flat)                    +85.3 / +41.1 ps
+insertion delay and skew at SS               189.7 / 39.8 ps  542.9 / 56.4 ps
+utilization                                  60.3%            54.6% (flat)
+die                                          72.90 x 72.90 um 319.25 x 413.64 um
+placed cells                                 21,050           58,062
+static IR drop                               0.35%            1.71% / 1.09%
+power at the workload (TT)                   15.9 mW          337.6 mW
+============================================ ================ ================
+
+The array performs 511.03 MACs and returns 2.000 results per cycle on the
+workload (K = 256, W = 512).
+
+Known limits
+~~~~~~~~~~~~
+
+* The reduction depth K must be at least 24, and a smaller K is refused.
+* The SRAMs have a typical-only timing model, so paths through them and
+  their power are estimates, and the SRAMs are black boxes in DRC and LVS.
+* The sign-off's DRC deck checks a sample of windows in each run. The
+  draws that were run cover every window of the tile and part of the
+  top's (runs/draws-1.rst).
+* Some mutants of the top survive its bench: an element's accumulator
+  overflow needs a run longer than the bench's time limit, and stale tags
+  after a reset change nothing at the ports (runs/mutants-top-1.rst and
+  runs/mutants-top-2.rst).
+* About 6,400 hold delay cells on the top's scan hops are not needed at
+  sign-off; they cost area and power only, and their removal waits for a
+  later release.
