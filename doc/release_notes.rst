@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 delivers the hardened block gemm_top with its 16 copies of the
-hardened tile gemm_tile, built from commit RELEASE_COMMIT. Both levels are
+hardened tile gemm_tile, from commit 834863a (tagged v1.0). Both levels are
 rebuilt from a clean checkout by ``make signoff RELEASE=1``, which gives
 SIGNOFF PASS under the release bars at both levels with the own checks
 passing (runs/release-1.rst).

@@ -11,10 +11,21 @@ the tiles, nine SRAMs and its own logic.
 
 ![gemm_top layout of run 115: the 16 tiles in the north, the nine SRAMs along the south edge, the top's own cells coloured by unit](runs/115-top-units.png)
 
+## Release 1.0
+
+Release 1.0 is commit 834863a, tagged v1.0. From a clean checkout, make
+rebuilt both levels to the signed layouts byte for byte, and
+`make signoff RELEASE=1` gave SIGNOFF PASS under the release bars at both
+levels, with every own check passing and the hand-off views written
+(runs/release-1.rst, doc/release_notes.rst). Signed off: gemm_tile on run
+008 and gemm_top on run 115. Open: the items listed under Status. Estimates:
+the SRAM paths and power, which rest on the SRAMs' typical-only model, and
+the DRC, whose deck checks sampled windows.
+
 ## Targets and results
 
 The tile's figures come from its layout of run 008, the top's from run 115
-(commit 2763bd0, its sign-off draws recorded in runs/draws-1.rst).
+(commit 2763bd0); both passed the release run of commit 834863a.
 
 | Target (specification) | gemm_tile | gemm_top | Run |
 |---|---|---|---|
@@ -43,13 +54,14 @@ The RTL is frozen at commit d2c3a8b, the RTL of both signed layouts. A
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit message and in the run record that follows it.
 
-* **gemm_tile: SIGNOFF PASS** on its layout of run 008 in seven whole runs
-  at seeds 0 to 6, whose DRC draws covered all 64 of its windows
-  (runs/draws-1.rst).
-* **gemm_top** was rebuilt as run 115 after its tile views were found to
-  leave out the tile's wires (runs/115-top-views-with-wires.rst). Five whole
-  draws at seeds 1 to 5 pass every check; three of them failed only the
-  record of figures before run 115's figures were recorded
+* **gemm_tile: SIGNOFF PASS** on its layout of run 008 in the release run
+  and in seven whole draws at seeds 0 to 6, whose DRC samples covered all
+  64 of its windows (runs/release-1.rst, runs/draws-1.rst).
+* **gemm_top: SIGNOFF PASS** on run 115 in the release run under the
+  release bars. It was rebuilt as run 115 after its tile views were found
+  to leave out the tile's wires (runs/115-top-views-with-wires.rst). Five
+  further draws at seeds 1 to 5 pass every check; three of them failed only
+  the record of figures, before run 115's figures were recorded
   (runs/draws-1.rst).
 * The own checks pass at both levels: flat timing across the hierarchy,
   scan shift through all chains, four-state reset, reset assertion,
