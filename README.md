@@ -124,6 +124,6 @@ doc/integration.rst.
 | flow/ | the layout flow: common library, stages, settings per level, reports and pictures |
 | tools/ | everything that names the tools, with their versions |
 | signoff/ | sign-off configurations, locked limits, own checks |
-| scripts/ | generators and record helpers |
+| scripts/ | generators and scripts that tabulate runs |
 | doc/ | plan, interface specification, integration notes, design review |
 | runs/ | the table of runs, run records, layout pictures, report excerpts |
