@@ -1,4 +1,5 @@
-# usage: drc_windows.py RUN_FOLDER...
+# usage: drc_windows.py [EARLIER.txt] RUN_FOLDER...
+# EARLIER.txt is an earlier output of this script, whose windows count as covered.
 
 import collections
 import glob
@@ -49,9 +50,32 @@ def clip_window(path, nx, ny):
     return votes.most_common(1)[0][0], die
 
 
+def earlier_windows(path):
+    lines = open(path).read().splitlines()
+    runs = [line for line in lines if re.match(r"\S+: \d+ of \d+ windows, grid \d+ x \d+", line)]
+    missing = [line for line in lines if line.startswith("not checked (column, row from the south-west): ")]
+    if not runs or len(missing) != 1:
+        sys.exit(f"{path}: not an output of this script")
+    shape = {tuple(map(int, re.search(r"grid (\d+) x (\d+)", line).groups())) for line in runs}
+    totals = {int(re.search(r"of (\d+) windows", line).group(1)) for line in runs}
+    if len(shape) != 1 or len(totals) != 1:
+        sys.exit(f"{path}: runs on different grids")
+    (nx, ny), = shape
+    listed = missing[0].split(": ", 1)[1].split()
+    absent = set() if listed == ["none"] else {tuple(map(int, item.split(","))) for item in listed}
+    covered = {(x, y) for x in range(nx) for y in range(ny)} - absent
+    return runs, (nx, ny), totals.pop(), covered
+
+
 def main(runs):
     union = set()
     total = None
+    earlier_grid = None
+    if runs and runs[0].endswith(".txt"):
+        lines, earlier_grid, total, union = earlier_windows(runs[0])
+        for line in lines:
+            print(f"earlier, {line}")
+        runs = runs[1:]
     for run in runs:
         ran, windows = window_count(run)
         clips = glob.glob(os.path.join(run, "drc", "window*.gds"))
@@ -61,6 +85,8 @@ def main(runs):
         layout.read(clips[0])
         box = layout.top_cells()[0].dbbox()
         grid = grid_shape(windows, box.width(), box.height())
+        if earlier_grid not in (None, grid):
+            sys.exit(f"{run}: grid {grid} against the earlier runs' {earlier_grid}")
         with multiprocessing.Pool(WORKERS) as pool:
             placed = pool.starmap(clip_window, [(clip, *grid) for clip in clips])
         seen = set()
