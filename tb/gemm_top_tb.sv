@@ -1074,6 +1074,7 @@ module gemm_top_tb;
     for (int column = 0; column < width_columns(width_code); column++)
       if (!gamma_beta_written[column]) write_gamma_beta(column, random_gamma(), random_beta());
     run_stream(s);
+    check_full_rate();
     print_figures(s.blocks * width_columns(width_code) / COLS, s.depth);
   endtask
 
@@ -1779,6 +1780,15 @@ module gemm_top_tb;
       compute_reset();
       reset_register_model();
     end
+  endtask
+
+  // With operands always valid and a sink always ready, a stream of K >= 256
+  // takes a transfer on each port in every cycle, the trailing ones included,
+  // so the P x K + 31 transfers of both ports fill exactly as many cycles.
+  task automatic check_full_rate();
+    longint cycles = last_operand_cycle - first_operand_cycle + 1;
+    if (cycles != feed_total)
+      fail($sformatf("the operand ports took %0d transfers each in %0d cycles, not in %0d", feed_total, cycles, feed_total));
   endtask
 
   // The delays step through the handshake at a pitch that shares no
