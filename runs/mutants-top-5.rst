@@ -14,8 +14,8 @@ Mutant   Draw    Place and change                                            Out
 99       mut-s3  ``u_normalize.sram_slot`` loads ``tag_pair[tag_read]``      no port shows it
                  in every cycle (``coefficient_read`` stuck at 1 as its
                  enable)
-93       mut-s5  ``wgt_left >= 6'd2`` stuck at 0, so ``wgt_accept_two``     caught by the w64 and workload
-                 is ``in_main``                                              runs
+93       mut-s5  ``wgt_left >= 6'd2`` stuck at 0, so ``wgt_accept_two``      caught by the w64 and workload
+                 is ``in_main``                                               runs
 =======  ======  ==========================================================  ===============================
 
 The sign-off's mutated designs of both draws were built with the new bench,
