@@ -224,7 +224,8 @@ module gemm_top_tb;
   bit feed_on = 1'b0;
   int act_gap = 0;
   int weight_gap = 0;
-  // the weight transfer of this number is not offered while it is set
+  // the transfer of this number is not offered while it is set
+  int act_hold_at = -1;
   int weight_hold_at = -1;
   int act_taken = 0;
   int weight_taken = 0;
@@ -287,7 +288,7 @@ module gemm_top_tb;
     if (weight_closed && wgt_ready) fail("wgt_ready is 1 after the last transfer of the stream");
 
     // offers for the next edge
-    if (!act_valid && feed_on && act_taken < feed_total && !chance(act_gap)) begin
+    if (!act_valid && feed_on && act_taken < feed_total && act_taken != act_hold_at && !chance(act_gap)) begin
       act_data = act_transfer(act_taken);
       act_valid = 1'b1;
     end
@@ -433,8 +434,10 @@ module gemm_top_tb;
   int act_at_ack = 0;
   int weight_at_ack = 0;
 
+  bit request_through_reset = 1'b0;
+
   always @(negedge reg_rst_n) begin
-    reg_req = 1'b0;
+    if (!request_through_reset) reg_req = 1'b0;
     host_abandoned = 1'b1;
   end
 
@@ -1256,6 +1259,7 @@ module gemm_top_tb;
       stop_at_last_step(lead);
       check_stream_end(stream_passes);
     end
+    stops_at_block_end();
   endtask
 
   // register file
@@ -1423,6 +1427,7 @@ module gemm_top_tb;
   task automatic test_resets();
     stream_t s;
     scan_mode_resets();
+    reset_edges();
     load_gamma_beta(64);
 
     // a compute reset alone ends the stream, the registers return to reset
@@ -1778,6 +1783,180 @@ module gemm_top_tb;
     if (status === 1) begin
       compute_reset();
       reset_register_model();
+    end
+  endtask
+
+  // stops at the end of a row block
+
+  // The feeders stop after the transfers of row block 0, and a stop is
+  // written once the steps have used every queued transfer. Row block 1 has
+  // then not begun, so the stream ends after row block 0.
+  task automatic stop_at_block_start();
+    stream_t s = steady_stream(MIN_DEPTH, 0, 3);
+    int per_block = width_columns(s.width_code) / COLS * s.depth;
+    int waited = 0;
+    logic [31:0] steps = '0;
+
+    s.mixed_data = 1'b1;
+    program_stream(s);
+    prepare_stream(s);
+    act_hold_at = per_block;
+    weight_hold_at = per_block;
+    begin_stream(s);
+    while (stream_running && (act_taken < per_block || weight_taken < per_block) && waited < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // the queues are empty once STEPS has reached the end of row block 0
+    for (int reads = 0; reads < 4 && steps != per_block; reads++) read_register(ADDR_STEPS, steps);
+    if (act_taken != per_block || weight_taken != per_block || steps != per_block)
+      fail($sformatf("bench: %0d activation and %0d weight transfers taken and STEPS %0d before the stop at row block 1",
+                     act_taken, weight_taken, steps));
+
+    write_register(ADDR_CONTROL, STOP);
+    check_busy_midstream();
+    act_hold_at = -1;
+    weight_hold_at = -1;
+    feed_total = per_block + TRAILING;
+    while (expected.size() > stream_width * ROWS / 2 - results_taken) void'(expected.pop_back());
+    results_total = stream_width * ROWS / 2;
+    stream_passes = stream_width / COLS;
+    check_stream_end(stream_passes);
+    expect_register(ADDR_BLOCKS, s.blocks, "BLOCKS after a stop at the start of row block 1");
+  endtask
+
+  // With the nominal clocks the stop meets row block 0's last four
+  // transfers at leads of 7 to 10 edges of clk after the edge of reg_clk
+  // that samples the request.
+  localparam int LAST_STEPS_LEAD_FIRST = 7;
+  localparam int LAST_STEPS_LEAD_LAST = 10;
+
+  // Row block 0's last four transfers are held until `lead` edges of clk
+  // after the stop request is sampled, and then come one a cycle on both
+  // ports, each just ahead of its step, so that neither queue holds more
+  // than the current row block. Row block 1's transfers are held until the
+  // stop has been acknowledged, so the stream keeps row block 0 alone
+  // wherever the stop lands.
+  task automatic stop_in_last_steps(int lead);
+    int per_block = stream_width / COLS * stream_depth;
+    int waited = 0;
+    logic [31:0] steps;
+
+    act_hold_at = per_block - 4;
+    weight_hold_at = per_block - 4;
+    while (stream_running && (act_taken < per_block - 4 || weight_taken < per_block - 4) && waited < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    read_register(ADDR_STEPS, steps);
+    if (act_taken != per_block - 4 || weight_taken != per_block - 4 || steps != per_block - 4)
+      fail($sformatf("bench: %0d activation and %0d weight transfers taken and STEPS %0d before the stop in the last steps",
+                     act_taken, weight_taken, steps));
+
+    fork
+      write_register(ADDR_CONTROL, STOP);
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        repeat (lead) @(posedge clk);
+        act_hold_at = per_block;
+        weight_hold_at = per_block;
+      end
+    join
+    act_hold_at = -1;
+    weight_hold_at = -1;
+    feed_total = per_block + TRAILING;
+    while (expected.size() > stream_width * ROWS / 2 - results_taken) void'(expected.pop_back());
+    results_total = stream_width * ROWS / 2;
+    stream_passes = stream_width / COLS;
+  endtask
+
+  task automatic stops_at_block_end();
+    stream_t s = steady_stream(MIN_DEPTH, 0, 2);
+    stop_at_block_start();
+    s.mixed_data = 1'b1;
+    program_stream(s);
+    for (int lead = LAST_STEPS_LEAD_FIRST; lead <= LAST_STEPS_LEAD_LAST; lead++) begin
+      prepare_stream(s);
+      begin_stream(s);
+      stop_in_last_steps(lead);
+      check_stream_end(stream_passes);
+    end
+  endtask
+
+  // reset edges in functional operation
+  // Each reset pin falls and rises 0.3 of a period before a rising edge of
+  // its clock, far from the first stage's setup window, so the reset takes
+  // effect at exactly the third edge and the domain works again from
+  // exactly the fifth.
+  localparam int RESET_TAKEN_EDGE = 3;
+
+  task automatic reset_edges();
+    int waited;
+
+    // compute reset, from open operand ports
+    @(negedge clk);
+    if (act_ready !== 1'b1 || wgt_ready !== 1'b1) fail("bench: the operand ports are not ready before the compute reset");
+    #(period_ns * 0.2);
+    compute_reset_time = $realtime;
+    rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= COMPUTE_RESET_CYCLES; edge_count++) begin
+      @(negedge clk);
+      if (act_ready !== 1'(edge_count < RESET_TAKEN_EDGE) || wgt_ready !== 1'(edge_count < RESET_TAKEN_EDGE))
+        fail($sformatf("act_ready %b, wgt_ready %b at edge %0d of clk after rst_n fell", act_ready, wgt_ready, edge_count));
+    end
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= RELEASE_EDGES + 1; edge_count++) begin
+      @(negedge clk);
+      if (act_ready !== 1'(edge_count > RELEASE_EDGES) || wgt_ready !== 1'(edge_count > RELEASE_EDGES))
+        fail($sformatf("act_ready %b, wgt_ready %b at edge %0d of clk after rst_n rose", act_ready, wgt_ready, edge_count));
+    end
+    reset_register_model();
+    operand_ports_open = 1'b1;
+
+    // register reset while a read holds reg_ack at 1
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_DEPTH;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) fail("no reg_ack for the read before the register reset");
+    #(REG_PERIOD_NS * 0.2);
+    request_through_reset = 1'b1;
+    register_reset_time = $realtime;
+    reg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= REGISTER_RESET_CYCLES; edge_count++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'(edge_count < RESET_TAKEN_EDGE))
+        fail($sformatf("reg_ack is %b at edge %0d of reg_clk after reg_rst_n fell", reg_ack, edge_count));
+      if (edge_count == RESET_TAKEN_EDGE) reg_req = 1'b0;
+    end
+    request_through_reset = 1'b0;
+    #(REG_PERIOD_NS * 0.2);
+    reg_rst_n = 1'b1;
+
+    // A read raised at the first falling edge is sampled at the fifth rising
+    // edge, and reg_ack follows as after any other request.
+    for (int edge_count = 1; edge_count <= RELEASE_EDGES + ACK_RISE_EDGES; edge_count++) begin
+      @(negedge reg_clk);
+      if (edge_count == 1) reg_req = 1'b1;
+      if (reg_ack !== 1'(edge_count == RELEASE_EDGES + ACK_RISE_EDGES))
+        fail($sformatf("reg_ack is %b at edge %0d of reg_clk after reg_rst_n rose, with reg_req raised after edge 1",
+                       reg_ack, edge_count));
+    end
+    if (reg_ack === 1'b1 && reg_rdata !== model_depth)
+      fail($sformatf("K reads %0d after a register reset, not %0d", reg_rdata, model_depth));
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < ACCESS_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
     end
   endtask
 
