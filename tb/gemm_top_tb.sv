@@ -224,7 +224,8 @@ module gemm_top_tb;
   bit feed_on = 1'b0;
   int act_gap = 0;
   int weight_gap = 0;
-  // the weight transfer of this number is not offered while it is set
+  // the transfer of this number is not offered while it is set
+  int act_hold_at = -1;
   int weight_hold_at = -1;
   int act_taken = 0;
   int weight_taken = 0;
@@ -287,7 +288,7 @@ module gemm_top_tb;
     if (weight_closed && wgt_ready) fail("wgt_ready is 1 after the last transfer of the stream");
 
     // offers for the next edge
-    if (!act_valid && feed_on && act_taken < feed_total && !chance(act_gap)) begin
+    if (!act_valid && feed_on && act_taken < feed_total && act_taken != act_hold_at && !chance(act_gap)) begin
       act_data = act_transfer(act_taken);
       act_valid = 1'b1;
     end
@@ -1128,10 +1129,11 @@ module gemm_top_tb;
     check_stream_end(stream_passes);
   endtask
 
-  // res_ready low for 1,000 cycles while column block 3 of row block 0 is
-  // read, so that row block 2 writes SRAM 0 as the reader returns to it.
-  // Gamma and beta of the columns that the stream does not use are written
-  // meanwhile, for the workload that follows.
+  // res_ready low for 1,150 cycles while column block 3 of row block 0 is
+  // read, so that row block 2 writes SRAMs 0 to 3 while the reader is on
+  // column blocks 4 to 7 of the same buffer. Gamma and beta of the columns
+  // that the stream does not use are written meanwhile, for the workload
+  // that follows.
   task automatic stall_in_column_block();
     stream_t s = steady_stream(ROWS * 16, 2, 3);
     int width = width_columns(s.width_code);
@@ -1139,8 +1141,11 @@ module gemm_top_tb;
     program_stream(s);
     prepare_stream(s);
     stall_at = 3 * PAIRS * ROWS + 2 * ROWS;
-    stall_cycles = 1000;
+    stall_cycles = 1150;
     begin_stream(s);
+    fork
+      step_read_phase();
+    join_none
     for (int column = width; column < MAX_WIDTH; column++) write_gamma_beta(column, random_gamma(), random_beta());
     check_stream_end(stream_passes);
   endtask
@@ -1256,6 +1261,10 @@ module gemm_top_tb;
       stop_at_last_step(lead);
       check_stream_end(stream_passes);
     end
+
+    // stop while both feeders pause in row block 1, and at its start
+    stop_in_pause(5);
+    stop_in_pause(0);
   endtask
 
   // register file
@@ -1779,6 +1788,63 @@ module gemm_top_tb;
       compute_reset();
       reset_register_model();
     end
+  endtask
+
+  // After the long stall of stall_in_column_block, row block 2 drains into
+  // buffer 0 while the reader is on row block 0, four column blocks ahead,
+  // so that both use the same SRAM. Words are read and written every four
+  // cycles, and each stall of 17 cycles at the start of column blocks 5 to
+  // 7 moves the reads one cycle further against the writes. Whatever phase
+  // the long stall left, a read thus delays the write of the last word of
+  // one of column blocks 0 to 3 until the next column block's first value
+  // has arrived.
+  localparam int PHASE_STALL_CYCLES = 17;
+
+  task automatic step_read_phase();
+    while (stream_running && stall_left == 0) @(negedge clk);
+    stall_cycles = PHASE_STALL_CYCLES;
+    stall_at = 5 * PAIRS * ROWS;
+    stall_points = '{6 * PAIRS * ROWS, 7 * PAIRS * ROWS};
+  endtask
+
+  // Both feeders pause after `taken` transfers of row block 1 until the
+  // array has used every transfer, so that both queues are empty when the
+  // stop is written. Row block 1 is kept if any of its transfers was
+  // accepted, and the stream ends before it otherwise.
+  localparam int PAUSE_AFTER_STOP = 100;
+
+  task automatic stop_in_pause(int taken);
+    stream_t s = steady_stream(MIN_DEPTH, 0, 3);
+    int per_block;
+    int kept;
+    int reads = 0;
+    logic [31:0] steps;
+    s.mixed_data = 1'b1;
+    program_stream(s);
+    prepare_stream(s);
+    per_block = stream_width / COLS * stream_depth;
+    kept = taken > 0 ? 2 : 1;
+    act_hold_at = per_block + taken;
+    weight_hold_at = per_block + taken;
+    begin_stream(s);
+
+    // the pause
+    do begin
+      read_register(ADDR_STEPS, steps);
+      reads++;
+    end while (stream_running && steps != per_block + taken && reads < 100);
+    if (steps != per_block + taken)
+      fail($sformatf("bench: STEPS is %0d in the pause at transfer %0d", steps, per_block + taken));
+    write_register(ADDR_CONTROL, STOP);
+    repeat (PAUSE_AFTER_STOP) @(negedge clk);
+
+    feed_total = kept * per_block + TRAILING;
+    while (expected.size() > kept * stream_width * ROWS / 2 - results_taken) void'(expected.pop_back());
+    results_total = kept * stream_width * ROWS / 2;
+    stream_passes = kept * stream_width / COLS;
+    act_hold_at = -1;
+    weight_hold_at = -1;
+    check_stream_end(stream_passes);
   endtask
 
   // The delays step through the handshake at a pitch that shares no
