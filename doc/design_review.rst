@@ -29,13 +29,15 @@ run does not exist yet.
        below it, under a transfer watchdog.
    * - R2
      - A drain write and a normalize read meet in one single-port SRAM after
-       a result stall (W = 256, K = 256, res_ready low for 1,000 cycles while
+       a result stall (W = 256, K = 256, res_ready low for 1,150 cycles while
        column block 3 is read).
      - high
      - Each buffer SRAM is arbitrated cycle by cycle, read first, with the
        write word held in a register.
-     - Top bench stall run over three blocks, and the buffer's assertion that
-       no SRAM is read and written in one cycle.
+     - Top bench stall run over three blocks, with three further stalls of
+       17 cycles that step the reads across the writes until a read delays
+       the write of a column block's last word, and the buffer's assertion
+       that no SRAM is read and written in one cycle.
    * - R3
      - A reset of one domain in mid-handshake corrupts a register access
        (read data cleared before it is sampled, or a write of reset values).
