@@ -688,6 +688,11 @@ module gemm_top_tb;
     endcase
   endfunction
 
+  // operands that a test builds itself replace the random ones once
+  byte given_act[];
+  byte given_weight[];
+  bit operands_given = 1'b0;
+
   // stream set-up and model
   task automatic prepare_stream(stream_t s);
     int width = width_columns(s.width_code);
@@ -713,6 +718,11 @@ module gemm_top_tb;
       int column = lane % column_count;
       for (int k = 0; k < s.depth; k++)
         weight_store[(pass * s.depth + k) * COLS + column] = random_operand(kind);
+    end
+    if (operands_given) begin
+      act_store = given_act;
+      weight_store = given_weight;
+      operands_given = 1'b0;
     end
 
     for (int column = 0; column < width; column++)
@@ -1781,6 +1791,257 @@ module gemm_top_tb;
     end
   endtask
 
+  // Operands built for chosen values. Each pass begins with 2 x ROWS steps
+  // in which row r alone has an activation, 16 at step r and 1 at step
+  // ROWS + r, so that its weights there set each accumulator of the row to
+  // a chosen value. Triples of full-range products that sum to 0 follow,
+  // one activation on three weights or one weight on three activations, so
+  // that every element multiplies varied operands and still ends exact.
+  // Pairs such as a x w and a x -w are avoided because many wrong products
+  // cancel in them.
+  localparam int SET_STEPS = 2 * ROWS;
+
+  function automatic void draw_triple(output int first, output int second, output int third);
+    do begin
+      first = $urandom_range(0, 255) - 128;
+      second = $urandom_range(0, 255) - 128;
+    end while (first + second < -127 || first + second > 128);
+    third = -(first + second);
+  endfunction
+
+  // values[row * COLS + column] of pass `pass`, each within -1900 to 1900
+  function automatic void set_pass_values(int pass, int depth, const ref int values[]);
+    int first_step = pass * depth;
+    int triples = (depth - SET_STEPS) / 3;
+    int operand[3];
+
+    // value steps
+    for (int k = 0; k < SET_STEPS; k++)
+      for (int row = 0; row < row_count; row++) given_act[(first_step + k) * ROWS + row] = 8'sd0;
+    for (int row = 0; row < row_count; row++) begin
+      given_act[(first_step + row) * ROWS + row] = 8'sd16;
+      given_act[(first_step + ROWS + row) * ROWS + row] = 8'sd1;
+      for (int column = 0; column < column_count; column++) begin
+        int value = values[row * COLS + column];
+        int low = (value & 15) + 16 * $urandom_range(0, 15) - 128;
+        given_weight[(first_step + row) * COLS + column] = byte'((value - low) / 16);
+        given_weight[(first_step + ROWS + row) * COLS + column] = byte'(low);
+      end
+    end
+
+    // triples
+    for (int triple = 0; triple < triples; triple++) begin
+      int step = first_step + SET_STEPS + 3 * triple;
+      for (int row = 0; row < row_count; row++) begin
+        int shared = $urandom_range(0, 255) - 128;
+        if (triple % 2 == 0) operand = '{shared, shared, shared};
+        else draw_triple(operand[0], operand[1], operand[2]);
+        for (int index = 0; index < 3; index++) given_act[(step + index) * ROWS + row] = byte'(operand[index]);
+      end
+      for (int column = 0; column < column_count; column++) begin
+        int shared = $urandom_range(0, 255) - 128;
+        if (triple % 2 == 1) operand = '{shared, shared, shared};
+        else draw_triple(operand[0], operand[1], operand[2]);
+        for (int index = 0; index < 3; index++) given_weight[(step + index) * COLS + column] = byte'(operand[index]);
+      end
+    end
+  endfunction
+
+  // values[(block x ROWS + row) x width + column] for every pass of the stream
+  function automatic void set_stream_values(stream_t s, const ref int values[]);
+    int width = width_columns(s.width_code);
+    int passes = s.blocks * width / COLS;
+    int pass_values[] = new[ROWS * COLS];
+    given_act = new[passes * s.depth * ROWS];
+    given_weight = new[passes * s.depth * COLS];
+    for (int pass = 0; pass < passes; pass++) begin
+      int block = pass / (width / COLS);
+      int first_column = (pass % (width / COLS)) * COLS;
+      for (int row = 0; row < row_count; row++)
+        for (int column = 0; column < column_count; column++)
+          pass_values[row * COLS + column] = values[(block * ROWS + row) * width + first_column + column];
+      set_pass_values(pass, s.depth, pass_values);
+    end
+    operands_given = 1'b1;
+  endfunction
+
+  function automatic void shuffle(ref int order[]);
+    for (int index = order.size() - 1; index > 0; index--) begin
+      int other = $urandom_range(0, index);
+      int held = order[index];
+      order[index] = order[other];
+      order[other] = held;
+    end
+  endfunction
+
+  // Every result of this stream changes when its own accumulator changes by
+  // one. SHIFT is 0, and each row holds the same 64 values, at most 17 from
+  // a mean of its own, in an order of its own, so that every row has an rstd
+  // near 1/10, which gamma 16.0 makes a slope of about 1.6 results per unit
+  // of x. A wrong product in any element, in any of the four values that it
+  // gives, therefore shows at its own result. The gamma and beta of the rstd
+  // edges serve here too, which saves 64 register writes.
+  localparam int RESOLUTION_TRIPLES = 72;
+
+  task automatic test_accumulator_resolution();
+    stream_t s = steady_stream(SET_STEPS + 3 * RESOLUTION_TRIPLES, 0, 2);
+    int width = width_columns(s.width_code);
+    int values[] = new[s.blocks * ROWS * width];
+    int order[] = new[width];
+    int unresolved = 0;
+    s.shift = 0;
+
+    for (int column = 0; column < width; column++)
+      if (gamma_model[column] != 16'sd4096 || beta_model[column] < -512 || beta_model[column] > 512)
+        write_gamma_beta(column, 16'sd4096, 16'sd0);
+
+    for (int block = 0; block < s.blocks; block++)
+      for (int row = 0; row < row_count; row++) begin
+        int mean = $urandom_range(0, 3600) - 1800;
+        foreach (order[column]) order[column] = column;
+        shuffle(order);
+        foreach (order[column]) values[(block * ROWS + row) * width + column] = mean + (2 * order[column] - 63) * 11 / 40;
+      end
+    set_stream_values(s, values);
+    program_stream(s);
+    prepare_stream(s);
+
+    // each result moves with its own x
+    for (int block = 0; block < s.blocks; block++)
+      for (int row = 0; row < row_count; row++) begin
+        int first = (block * ROWS + row) * width;
+        row_stats_t own = stream_stats[block * ROWS + row];
+        for (int column = 0; column < width; column++) begin
+          longint x = stream_values[first + column];
+          byte result = normalize(shortint'(x), own, gamma_model[column], beta_model[column]);
+          for (int delta = -1; delta <= 1; delta += 2) begin
+            row_stats_t moved = row_statistics(own.sum + delta, own.sumsq + 2 * delta * x + 1, width, s.eps);
+            if (normalize(shortint'(x + delta), moved, gamma_model[column], beta_model[column]) == result) unresolved++;
+          end
+        end
+      end
+    if (unresolved > 0) fail($sformatf("bench: %0d changes of one in x do not move their result", unresolved));
+
+    begin_stream(s);
+    check_stream_end(stream_passes);
+  endtask
+
+  // Rows whose rstd lies at an edge of the Newton step. 48 rows, one for
+  // each table index, show an rstd one LSB low, and 16 more, at every third
+  // index, show it one LSB high. Each row holds one outlier D above values
+  // that are 0, 1 or -1 from a base, so that 64 x sumsq - sum^2 is exactly
+  // the chosen mantissa mq (e = 10). The mantissa is the one of its table
+  // index whose t = mq x y0^2 / 2^30 lies nearest below its next integer
+  // (or above its last, for one LSB high), among those where that step in t
+  // also moves m1. Gamma is 16.0 in every column, and the outlier's beta
+  // (-2 to 0) puts its y on a tie of the output rounding near 120, so that
+  // a change of one in its z changes its result.
+  localparam int EDGE_ROWS = 64;
+  localparam int EDGE_LOW_ROWS = 48;
+
+  task automatic test_rsqrt_edges();
+    stream_t s = steady_stream(SET_STEPS, 0, EDGE_ROWS / ROWS);
+    int width = width_columns(s.width_code);
+    int values[] = new[s.blocks * ROWS * width];
+    int shape[int];
+    int chosen[EDGE_ROWS];
+    bit step_down[EDGE_ROWS];
+    int order[] = new[width - 1];
+    int missed = 0;
+    s.shift = 0;
+    s.eps = 0;
+
+    // outlier D with n_plus values of 1 and n_minus of -1, by 64 x sumsq - sum^2
+    for (int outlier = 16; outlier <= 32; outlier++)
+      for (int n_minus = 0; n_minus < width; n_minus++)
+        for (int n_plus = 0; n_plus + n_minus < width; n_plus++) begin
+          int spread = 64 * (outlier * outlier + n_plus + n_minus) - (outlier + n_plus - n_minus) ** 2;
+          if (spread >= 16384 && spread < 65536) shape[spread] = (outlier << 12) | (n_plus << 6) | n_minus;
+        end
+
+    // mantissa of each row
+    for (int target = 0; target < EDGE_ROWS; target++) begin
+      int index = target < EDGE_LOW_ROWS ? 16 + target : 16 + 3 * (target - EDGE_LOW_ROWS);
+      bit down = target < EDGE_LOW_ROWS;
+      longint best = -1;
+      chosen[target] = -1;
+      for (int mq = index * 1024; mq < index * 1024 + 1024; mq++) begin
+        longint y0 = rsqrt_table(index);
+        longint product = mq * y0 * y0;
+        longint fraction = product & ((64'sd1 << 30) - 1);
+        longint h = 3 * (64'sd1 << 14) - (product >>> 30);
+        longint m1_rest = (y0 * h) & 32767;
+        longint score = down ? fraction : (64'sd1 << 30) - fraction;
+        int m1;
+        int e;
+        int outlier;
+        longint d;
+        if (!shape.exists(mq)) continue;
+        if (down ? m1_rest >= y0 : m1_rest < 32768 - y0) continue;
+        reciprocal_sqrt(longint'(mq) <<< 6, m1, e);
+        outlier = shape[mq] >> 12;
+        d = 512 * outlier - 8 * (outlier + ((shape[mq] >> 6) & 63) - (shape[mq] & 63));
+        if (((d * m1) >>> 13) == ((d * (down ? m1 - 1 : m1 + 1)) >>> 13)) continue;
+        if (score > best) begin
+          best = score;
+          chosen[target] = mq;
+        end
+      end
+      step_down[target] = down;
+      if (chosen[target] < 0) fail($sformatf("bench: no row shape for table index %0d", index));
+    end
+
+    // rows: target t is row t % 16 of row block t / 16, its outlier in column t
+    for (int target = 0; target < EDGE_ROWS; target++) begin
+      int first = target * width;
+      int base = $urandom_range(0, 3000) - 1500;
+      int code = chosen[target] < 0 ? 0 : shape[chosen[target]];
+      int n_plus = (code >> 6) & 63;
+      int n_minus = code & 63;
+      foreach (order[index]) order[index] = index < target ? index : index + 1;
+      shuffle(order);
+      for (int column = 0; column < width; column++) values[first + column] = base;
+      values[first + target] = base + (code >> 12);
+      for (int index = 0; index < n_plus + n_minus; index++) values[first + order[index]] += index < n_plus ? 1 : -1;
+    end
+
+    // the outlier of each column on a rounding tie
+    for (int target = 0; target < EDGE_ROWS; target++) begin
+      int first = target * width;
+      longint sum = 0;
+      longint sumsq = 0;
+      row_stats_t stats;
+      longint z;
+      int level;
+      for (int column = 0; column < width; column++) begin
+        sum += values[first + column];
+        sumsq += longint'(values[first + column]) * values[first + column];
+      end
+      stats = row_statistics(sum, sumsq, width, s.eps);
+      z = saturate(((longint'(values[first + target]) <<< 9) - stats.mean_q9) * stats.m1 >>> (3 + stats.e), 20);
+      level = int'((z - 128) >>> 8);
+      if (level[0] != step_down[target]) level--;
+      write_gamma_beta(target, 16'sd4096, shortint'(256 * level + 128 - z));
+    end
+
+    set_stream_values(s, values);
+    program_stream(s);
+    prepare_stream(s);
+
+    // an m1 one LSB off moves each outlier's result
+    for (int target = 0; target < EDGE_ROWS; target++) begin
+      row_stats_t moved = stream_stats[target];
+      longint x = stream_values[target * width + target];
+      byte result = normalize(shortint'(x), moved, gamma_model[target], beta_model[target]);
+      moved.m1 += step_down[target] ? -1 : 1;
+      if (normalize(shortint'(x), moved, gamma_model[target], beta_model[target]) == result) missed++;
+    end
+    if (missed > 0) fail($sformatf("bench: %0d of %0d rows do not show an m1 one LSB off", missed, EDGE_ROWS));
+
+    begin_stream(s);
+    check_stream_end(stream_passes);
+  endtask
+
   // The delays step through the handshake at a pitch that shares no
   // multiple with either clock, so each case meets both at a new phase.
   task automatic test_handshake();
@@ -1837,7 +2098,11 @@ module gemm_top_tb;
         stall_to_full_buffers();
         stall_after_block_read();
       end
-      "depth": test_depth();
+      "depth": begin
+        test_depth();
+        test_rsqrt_edges();
+        test_accumulator_resolution();
+      end
       "random": test_random();
       "registers": test_registers();
       "resets": test_resets();
