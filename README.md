@@ -59,31 +59,39 @@ named in its commit message and in the run record that follows it.
   64 of its windows (runs/release-1.rst, runs/draws-1.rst).
 * **gemm_top: SIGNOFF PASS** on run 115 in the release run under the
   release bars. It was rebuilt as run 115 after its tile views were found
-  to leave out the tile's wires (runs/115-top-views-with-wires.rst). Five
-  further draws at seeds 1 to 5 pass every check; three of them failed only
-  the record of figures, before run 115's figures were recorded
-  (runs/draws-1.rst).
+  to leave out the tile's wires (runs/115-top-views-with-wires.rst). Six
+  further draws at seeds 1 to 6 pass every check of the layout; the
+  failures of four of them were of the order of runs, not of the design
+  (the record before run 115's figures were recorded, and at seed 6 the
+  tile's own run not yet finished) (runs/draws-1.rst, runs/draws-2.rst).
+* The top's bench, with the tests added after the draws, catches every
+  mutant of the seven mutants draws at seeds 0 to 6 but the kinds listed
+  below as open: 27 to 30 of 30 and 17 to 20 of 20 in each
+  (runs/draws-2.rst).
 * The own checks pass at both levels: flat timing across the hierarchy,
   scan shift through all chains, four-state reset, reset assertion,
   utilization, channels, pins, clock insertion and skew, and the SLVT share.
 
 Open and not covered:
 
-* The DRC deck samples windows in each run; the windows that the draws
-  covered together, and those they did not, are in runs/draws-1.rst.
-* Mutants that survive the top's bench: accumulator overflow in an element
-  needs about 136,000 cycles, beyond the bench's 40 s, and stale tags after
-  a reset and four others change nothing that the ports show
-  (runs/mutants-top-1.rst, runs/mutants-top-2.rst). Eight survivors of the
-  draws at seeds 3 to 5 are not analyzed yet, among them a Booth digit of an
-  element's multiplier (runs/draws-1.rst).
+* The DRC deck samples windows in each run. The six draws at the top
+  covered at least 664 of its 1,344 windows (49%); those not checked are
+  listed in runs/excerpts/gemm_top-drc-windows.txt.
+* Mutants that survive the top's bench. Accumulator overflow in an element
+  (18, 19, 26, 27 of the draws) needs about 136,000 cycles, beyond the
+  bench's time, and the tile's own bench catches it. Stale tags after a
+  reset, the step gate's reset term, an element's early copy, the drain
+  select's reset value, the coefficient slot and three more change nothing
+  that the ports show, by probes and arguments that cover the bench's runs
+  (runs/mutants-top-1.rst to runs/mutants-top-6.rst, runs/draws-2.rst).
 * The views' read-back times a tile's scan output to the top's scan output
-  at +2.7 ps in the func mode, a path that the sign-off's func report does
-  not name (runs/views-2.rst).
+  at +2.7 ps in the func mode, where the sign-off gives +42.1 ps. With the
+  sign-off's own extraction the read-back gives -3.8 ps, so the two timers,
+  not the extractions, differ; the cause was not found (runs/views-3.rst).
 * The tile's route-stage ECO reads hold before its extraction reaches the
   timer, so its margin acts on unextracted wires; the tile's hold at
   sign-off (+8.7 ps) comes from the sign-off's own extraction.
-* CI was not run on this commit.
+* CI was not run on this commit before it landed.
 * The SRAMs have a typical-only timing model, so paths through them are
   estimates (derated by 10%), and the sign-off takes them as black boxes
   with their LEF pins in DRC and LVS.
