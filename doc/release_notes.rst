@@ -1,6 +1,21 @@
 Thielsen-GEMM release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, constraints, flow and layouts of release 1.0 and
+strengthens the top's testbench. The new tests check that steady streams
+take an operand transfer on each port in every cycle, step the buffer's
+reads across its writes after a long result stall, stop while both feeders
+pause or hold back the last transfers of a row block, resolve one unit of
+each accumulator and the last bit of each row's rstd, and check the exact
+clock edges at which each reset takes effect and ends. With them the top's
+bench catches every mutant of the seven draws at seeds 0 to 6 but the
+overflow and unobservable kinds (runs/draws-2.rst). The top gave SIGNOFF
+PASS under the release bars at commit df20cde, with every own check
+passing (runs/release-2.rst). The figures below are unchanged.
+
 Release 1.0
 -----------
 
@@ -52,8 +67,8 @@ Known limits
   top's (runs/draws-1.rst).
 * Some mutants of the top survive its bench: an element's accumulator
   overflow needs a run longer than the bench's time limit, and stale tags
-  after a reset change nothing at the ports (runs/mutants-top-1.rst and
-  runs/mutants-top-2.rst).
+  after a reset and a few others change nothing at the ports
+  (runs/mutants-top-1.rst to runs/mutants-top-6.rst).
 * About 6,400 hold delay cells on the top's scan hops are not needed at
   sign-off; they cost area and power only, and their removal waits for a
   later release.

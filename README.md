@@ -11,21 +11,23 @@ the tiles, nine SRAMs and its own logic.
 
 ![gemm_top layout of run 115: the 16 tiles in the north, the nine SRAMs along the south edge, the top's own cells coloured by unit](runs/115-top-units.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 834863a, tagged v1.0. From a clean checkout, make
-rebuilt both levels to the signed layouts byte for byte, and
-`make signoff RELEASE=1` gave SIGNOFF PASS under the release bars at both
-levels, with every own check passing and the hand-off views written
-(runs/release-1.rst, doc/release_notes.rst). Signed off: gemm_tile on run
-008 and gemm_top on run 115. Open: the items listed under Status. Estimates:
-the SRAM paths and power, which rest on the SRAMs' typical-only model, and
-the DRC, whose deck checks sampled windows.
+Release 1.1 is the top's bench of commit df20cde on the layouts of release
+1.0 (commit 834863a, tagged v1.0), which it leaves unchanged. The machine
+was replaced before it, and make rebuilt both levels to the signed layouts
+byte for byte. The tile gave SIGNOFF PASS again, and the top gave SIGNOFF
+PASS under the release bars with its new bench, with every own check
+passing (runs/release-2.rst, doc/release_notes.rst). Signed off: gemm_tile
+on run 008 and gemm_top on run 115. Open: the items listed under Status.
+Estimates: the SRAM paths and power, which rest on the SRAMs' typical-only
+model, and the DRC, whose deck checks sampled windows.
 
 ## Targets and results
 
 The tile's figures come from its layout of run 008, the top's from run 115
-(commit 2763bd0); both passed the release run of commit 834863a.
+(commit 2763bd0); both passed the release run of commit 834863a, and the
+top again that of commit df20cde.
 
 | Target (specification) | gemm_tile | gemm_top | Run |
 |---|---|---|---|
