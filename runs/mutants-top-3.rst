@@ -179,7 +179,7 @@ Bench time
 ----------
 
 Seconds per run as the simulator reported them, with the bench of
-e89f37f and the new bench run side by side on a shared machine (load
+e89f37f and the new bench run side by side on a loaded machine (load
 average 8 to 9). This is about twice the time on an idle machine:
 
 ===========================  ==============  ==========  ==========
