@@ -86,7 +86,11 @@ Open and not covered:
   of 53 to 55%, which fails. The repair cells that release 1.2 took out
   leave that area spare on the locked outline; no cell was added to stay
   in the band. The plan's section on sizes gives the spare area and the
-  smaller outline that a derivative could take.
+  smaller outline that a derivative could take. The miss stands in
+  signoff/pending as the project's own row `top-utilization`, with its
+  figure; the sign-off reads such a row as the project's and judges
+  nothing by it, and under the release bars the tile's run on the same
+  layout still gave SIGNOFF PASS with the row in place.
 * The hold guard at the operand ports is thin: on run 122 the layout
   session read some of them up to 11.7 ps better than the sign-off, beyond
   their 7 ps margin, and sign-off kept 5.9 ps there.
