@@ -60,7 +60,11 @@ them (runs/views-1.rst, and on run 122 runs/views-5.rst). Against flat
 timing of both levels the top's Liberty model is pessimistic in setup at
 its inputs and optimistic in hold by up to 23 ps (at ``act_data[5]``, SS),
 and at its outputs up to 41 ps optimistic in setup. Keep that much in hand
-at those ports when timing the block by its model.
+at those ports when timing the block by its model. At ``act_data[5]`` 21 ps
+of the 23 lie in the clock's west branch, whose lower nets the sign-off's
+extraction reads 13 to 17% heavier than the layout tool's extraction that
+the views carry; the model itself matches the session that writes it
+(runs/views-6.rst).
 
 Output ports whose budget counts from the mean clock arrival name a
 reference register (``-reference_pin``) in the func mode's SDC. The layout

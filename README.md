@@ -118,6 +118,12 @@ Open and not covered:
   register's early clock with reconvergence credit, OpenSTA its late clock
   without, 45 ps apart on a scan output (runs/views-4.rst). The views are
   not at fault; the integration notes say so.
+* The top's Liberty model reads hold at the activation inputs up to 23 ps
+  better than flat timing (runs/views-5.rst). At ``act_data[5]`` the whole gap
+  lies between the views' extraction and the sign-off's: the first reads
+  the west clock branch's lower nets 13 to 17% lighter, and the clock 21 ps
+  early there; the model matches the session that writes it. The cause of
+  the extractions' difference was not found (runs/views-6.rst). The integration notes give the margin to keep.
 * The SRAMs have a typical-only timing model, so paths through them are
   estimates (derated by 10%), as is their power, and the sign-off takes
   them as black boxes with their LEF pins in DRC and LVS.
