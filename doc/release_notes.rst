@@ -46,8 +46,13 @@ power at the workload (TT)                   15.49 mW         328.6 mW
 
 The top's utilization, counted flat, is below the own check's band of 53 to
 55% on the locked outline, and that check fails; the plan gives the spare
-area and a smaller outline for a derivative. The hand-off views keep their
-form. An integrator who times output ports against a reference register
+area and a smaller outline for a derivative, and signoff/pending lists the
+miss as the project's own row. Four DRC draws on each layout found no
+judged marker; they covered all of the tile's windows and 573 of the top's
+1,344 (runs/draws-3.rst). The hand-off views keep their form. The top's
+Liberty model reads hold at the activation inputs up to 23 ps better than
+flat timing, because the views carry the layout tool's extraction
+(runs/views-6.rst). An integrator who times output ports against a reference register
 should know that the layout tool and OpenSTA read that register's clock
 differently (the integration notes).
 

@@ -103,9 +103,10 @@ Open and not covered:
   timers take different arcs of one full adder on the early path (9.0 ps
   against 24.2 ps); which is right was not settled
   (runs/116-area-power-recovery.rst).
-* The DRC deck samples windows in each run. The six draws of release 1.1
-  covered at least 664 of the top's 1,344 windows (49%) on run 115; run 122
-  was checked only in the windows of its release run's seed.
+* The DRC deck samples windows in each run. On run 122 the release run and
+  three more draws covered at least 573 of the top's 1,344 windows (43%),
+  with no judged marker; the other 771 are unchecked. The tile's four
+  draws on run 015 covered all 64 of its windows (runs/draws-3.rst).
 * Mutants that survive the top's bench. Accumulator overflow in an element
   (18, 19, 26, 27 of the draws) needs about 136,000 cycles, beyond the
   bench's time, and the tile's own bench catches it. Stale tags after a
