@@ -388,5 +388,7 @@ core of 314.9 x 409.3 um, now at 52.8% as counted flat (68,024 um2 of the
 tiles' and the top's cells and taps and the SRAMs over 128,906 um2). At the
 specification's 54% the top's cells would need a core of 125,970 um2, about
 2,940 um2 less: a derivative could take about 9.3 um from the core's height
-in the south band, a die of 319.25 x 404.3 um. The tile has 20 um2 to spare
+in the south band, a die of 319.25 x 404.3 um. The top's own utilization
+check fails on that account, and signoff/pending lists the miss as the
+project's own row, ``top-utilization``. The tile has 20 um2 to spare
 above its band's 59% floor, too little for a smaller outline.
