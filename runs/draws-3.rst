@@ -33,8 +33,10 @@ Coverage, counted by scripts/drc_windows.py from the windows' clips:
   windows not checked). Release 1.1's six draws on run 115 covered 664;
   those draws were of another layout and are not counted here.
 
-Not run: any further draw of the top. The 771 windows that no draw
-reached on run 122 stay unchecked.
+Draws at seeds 4 and 5 of the top were started side by side and stopped
+before they ended, at the session's time limit, about 230 of their 269
+windows in; they gave no verdict and are not counted. The 771 windows
+that no counted draw reached on run 122 stay unchecked.
 
 The open-items row
 ------------------
