@@ -12,6 +12,10 @@ PNR_HOOKS = tools/pnr_hooks.tcl
 
 # pictures and the GDS merge
 PNR_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# the extraction that the top's hand-off views carry, made as the sign-off
+# makes it (flow/stages/views_rc.tcl)
+RC_EXTRACT = openroad -no_init -no_splash -exit
 KLAYOUT = klayout
 
 # simulation
