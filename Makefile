@@ -139,19 +139,36 @@ cell-pictures:
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEWS = $(BUILD)/views
+
+# The views' parasitics. The layout tool's extraction and the sign-off's read
+# the same layout and rules differently net by net, and the top's timing
+# model written from the former missed flat timing by up to 23 ps at its
+# activation inputs (runs/views-7.rst). The top's views therefore carry an
+# extraction made as the sign-off makes it, by the open OpenROAD on the final
+# DEF. The tile's views feed the top's layout, so they keep the layout tool's
+# extraction until the top is laid out again; flat timing, which reads the
+# tile through the sign-off's extraction, checks them at the top.
+VIEW_RC_gemm_top = $(BUILD)/rc/views.spef
+VIEW_RC = $(VIEW_RC_$(BLOCK))
+
+$(BUILD)/rc/views.spef: $(BUILD)/6_final.odb flow/stages/views_rc.tcl
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	VIEW_RC_SPEF=$@ PNR_THREADS=1 PNR_HOOKS= $(RC_EXTRACT) flow/stages/views_rc.tcl > $(BUILD)/logs/views_rc.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/views_rc.log; exit 1; }
+	@grep -h "RCX-0045" $(BUILD)/logs/views_rc.log
 run_view = $(PNR_ENV) $(PNR) flow/stages/$(1).tcl > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }
 
 $(VIEWS)/$(BLOCK).lef: $(BUILD)/6_final.odb
 	ABSTRACT_FROM=6_final ABSTRACT_LEF=$@ $(PNR_ENV) $(PNR) flow/stages/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1
 
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb
-	VIEW_CORNER=$* VIEW_LIB=$@ $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*.log 2>&1
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb $(VIEW_RC)
+	VIEW_CORNER=$* VIEW_LIB=$@ VIEW_RC_SPEF=$(VIEW_RC) $(PNR_ENV) $(PNR) flow/stages/views.tcl > $(BUILD)/logs/views_$*.log 2>&1
 
-$(VIEWS)/$(BLOCK)_%.spef: $(BUILD)/6_final.odb
-	VIEW_CORNER=$* VIEW_SPEF=$@ $(call run_view,views,views_$*_spef)
+$(VIEWS)/$(BLOCK)_%.spef: $(BUILD)/6_final.odb $(VIEW_RC)
+	VIEW_CORNER=$* VIEW_SPEF=$@ VIEW_RC_SPEF=$(VIEW_RC) $(call run_view,views,views_$*_spef)
 
-$(VIEWS)/$(BLOCK)_%.sdc: $(BUILD)/6_final.odb
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SDC=$@ $(call run_view,views,views_$*_sdc)
+$(VIEWS)/$(BLOCK)_%.sdc: $(BUILD)/6_final.odb $(VIEW_RC)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SDC=$@ VIEW_RC_SPEF=$(VIEW_RC) $(call run_view,views,views_$*_sdc)
 
 $(VIEWS)/$(BLOCK).gds $(VIEWS)/$(BLOCK).v: $(BUILD)/6_final.odb
 	@mkdir -p $(VIEWS)

@@ -5,8 +5,12 @@ flow_init port_arcs
 # ports, one corner and one side a session. Both sides get the same
 # constraints: the compute clock on its pin, zero delay at the ports and
 # 5 fF on the outputs, so that a port's slack differs between them only by
-# what the model leaves out. The flat side keeps the 5% derates of the
-# sign-off modes.
+# what the model leaves out. Both sides take the 5% derates of the sign-off
+# modes, as an integrator's timing applies them to every cell, the model too:
+# the model's delay arcs (clock to output) are written without derate and its
+# setup and hold arcs at the inputs with it, so a model timed without the
+# derates reads its outputs about 5% of their clock-to-output delay early
+# (runs/views-7.rst).
 set corner $::env(ARCS_CORNER)
 set side $::env(ARCS_FROM)
 set views $build/views
@@ -39,6 +43,8 @@ if {$side eq "model"} {
     read_liberty $model_lib
     read_verilog $shell
     link_design gemm_top_shell
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
 } elseif {$side eq "flat"} {
     source [file dirname [info script]]/flat_design.tcl
     set_timing_derate -early 0.95
