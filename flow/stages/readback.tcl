@@ -100,7 +100,9 @@ foreach line [lrange [split [string trim $annotation] \n] 1 end] {
     if {![llength $driver]} { set driver [get_ports -quiet $name] }
     if {![llength $driver]} { error "no driver $name" }
     set net [get_nets -of_objects $driver]
-    if {[llength [get_pins -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
+    # a load is a cell's input or an output port, never the driving port
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
+        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         incr loaded
         lappend faults "$name drives a loaded net without parasitics"
     }
