@@ -44,7 +44,10 @@ flat-timing report. ``make views BLOCK=LEVEL`` writes one level's views.
        without a driving cell
    * - parasitics
      - LEVEL_SS.spef, LEVEL_TT.spef, LEVEL_FF.spef
-     - the kit has one set of RC rules, so the three are one extraction
+     - the kit has one set of RC rules, so the three are one extraction;
+       the top's is made as the sign-off makes it (OpenROAD's extraction
+       of the final DEF with the kit's via resistances), the tile's by the
+       layout tool
    * - constraints
      - LEVEL_func_C.sdc, LEVEL_shift_C.sdc for C in SS, TT and FF
      - each mode as timing reads it at that corner, standing alone; the
@@ -56,15 +59,22 @@ flat-timing report. ``make views BLOCK=LEVEL`` writes one level's views.
        FF in the func and shift modes
 
 The views were read back in fresh timing sessions, as an integrator reads
-them (runs/views-1.rst, and on run 122 runs/views-5.rst). Against flat
-timing of both levels the top's Liberty model is pessimistic in setup at
-its inputs and optimistic in hold by up to 23 ps (at ``act_data[5]``, SS),
-and at its outputs up to 41 ps optimistic in setup. Keep that much in hand
-at those ports when timing the block by its model. At ``act_data[5]`` 21 ps
-of the 23 lie in the clock's west branch, whose lower nets the sign-off's
-extraction reads 13 to 17% heavier than the layout tool's extraction that
-the views carry; the model itself matches the session that writes it
-(runs/views-6.rst).
+them (runs/views-1.rst, and on run 122 runs/views-5.rst and
+runs/views-7.rst). Time the top's Liberty model under the sign-off modes'
+5% derates (``set_timing_derate -early 0.95`` and ``-late 1.05``) applied
+to it as to any cell: its clock-to-output arcs are written without derate,
+and its setup and hold arcs at the inputs carry the derates already. So
+timed, the model of run 122 agrees with flat timing of both levels within
+0.7 ps of slack at every operand and result port, in setup and hold, at SS
+and FF (runs/views-7.rst). Timed without derates, it reads its outputs
+about 5% of their clock-to-output delay early, up to 41 ps at SS.
+
+The top's views carry the sign-off's extraction. The tile's views still
+carry the layout tool's, which reads the same layout net by net from a
+third to 1.35 times the sign-off's capacitance (13% heavier at the median
+on the top's nets); the tile's model is timed against the tile's own
+sign-off only through the top's flat timing, and changes with the top's
+next layout (runs/views-7.rst).
 
 Output ports whose budget counts from the mean clock arrival name a
 reference register (``-reference_pin``) in the func mode's SDC. The layout

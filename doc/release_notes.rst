@@ -50,9 +50,12 @@ area and a smaller outline for a derivative, and signoff/pending lists the
 miss as the project's own row. Four DRC draws on each layout found no
 judged marker; they covered all of the tile's windows and 573 of the top's
 1,344 (runs/draws-3.rst). The hand-off views keep their form. The top's
-Liberty model reads hold at the activation inputs up to 23 ps better than
-flat timing, because the views carry the layout tool's extraction
-(runs/views-6.rst). An integrator who times output ports against a reference register
+Liberty model of the release read hold at the activation inputs up to
+23 ps better than flat timing, because the views carried the layout tool's
+extraction (runs/views-6.rst). Since commit fc9281d the top's views carry
+the sign-off's extraction and its model agrees with flat timing within
+0.7 ps at every port when timed under the modes' derates; the layouts and
+their sign-off are unchanged (runs/views-7.rst). An integrator who times output ports against a reference register
 should know that the layout tool and OpenSTA read that register's clock
 differently (the integration notes).
 

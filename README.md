@@ -66,7 +66,12 @@ clock tree).
 
 ## Status
 
-The RTL is frozen at commit d2c3a8b, the RTL of both signed layouts. A
+The RTL is frozen at commit d2c3a8b, the RTL of both signed layouts.
+Since release 1.2 the top's hand-off views carry the sign-off's extraction,
+and its Liberty model, timed under the modes' derates, agrees with flat
+timing within 0.7 ps at every operand and result port at SS and FF, where
+it read hold up to 23 ps early before (commit fc9281d, runs/views-7.rst).
+The layouts and their sign-off did not change. A
 later RTL change needs a reason from a report, a review or a failing test,
 named in its commit message and in the run record that follows it.
 
@@ -119,12 +124,12 @@ Open and not covered:
   register's early clock with reconvergence credit, OpenSTA its late clock
   without, 45 ps apart on a scan output (runs/views-4.rst). The views are
   not at fault; the integration notes say so.
-* The top's Liberty model reads hold at the activation inputs up to 23 ps
-  better than flat timing (runs/views-5.rst). At ``act_data[5]`` the whole gap
-  lies between the views' extraction and the sign-off's: the first reads
-  the west clock branch's lower nets 13 to 17% lighter, and the clock 21 ps
-  early there; the model matches the session that writes it. The cause of
-  the extractions' difference was not found (runs/views-6.rst). The integration notes give the margin to keep.
+* The tile's hand-off views carry the layout tool's extraction, which
+  reads the same layout net by net from a third to 1.35 times the
+  sign-off's capacitance. The tile's views feed the top's layout, so they
+  change with its next layout; until then the top's flat timing, which
+  reads the tile through the sign-off's extraction, is their check
+  (runs/views-7.rst).
 * The SRAMs have a typical-only timing model, so paths through them are
   estimates (derated by 10%), as is their power, and the sign-off takes
   them as black boxes with their LEF pins in DRC and LVS.
