@@ -104,10 +104,13 @@ Open and not covered:
   were placed on the clock stage's estimates, and no step takes delay
   cells out again.
 * Flat timing reads the top's hold at FF at +0.6 ps into a statistics
-  register, where the sign-off reads +17.5 ps on the same path. The two
-  timers take different arcs of one full adder on the early path (9.0 ps
-  against 24.2 ps); which is right was not settled
-  (runs/116-area-power-recovery.rst).
+  register, where the sign-off reads +17.5 ps on the same path. The whole
+  difference is the flat timing's model of gate inputs that switch
+  together, which speeds one full adder's output from 24.2 to 9.0 ps;
+  with that model off, flat timing reads the sign-off's +17.5 ps
+  (runs/flat-1.rst). The block meets hold under both readings, and the
+  margin under the pessimistic one is thin. Whether the adder's inputs can
+  switch together was not checked.
 * The DRC deck samples windows in each run. On run 122 the release run and
   three more draws covered at least 573 of the top's 1,344 windows (43%),
   with no judged marker; the other 771 are unchecked. The tile's four
