@@ -103,6 +103,31 @@ layout. They change with the top's next layout. Until then flat timing,
 which reads the tile through the sign-off's extraction, is the check on
 them at the top.
 
+The tile's views on the sign-off's extraction: a trial
+-------------------------------------------------------
+
+To see what the change costs at the tile, a scratch clone built the tile's
+views of run 015 from the sign-off's extraction as well (the same make
+variable for gemm_tile) and laid the top out again on them, with nothing
+else changed. The tile's layout stayed that of run 015; the top's layout
+moved, as its synthesis, layout and timing read the tile's Liberty:
+
+================================  ===========  ==============
+Figure                            run 122      trial
+================================  ===========  ==============
+placed cells                      36,802       36,978
+cell area (layout session)        6,219.6 um2  6,237.4 um2
+SLVT share                        2.6%         3.0%
+layout session setup / hold       +8.4 / +0.1  +7.9 / +0.1 ps
+sign-off setup / hold (quick)     +15.1 / +5.5 +1.3 / +5.5 ps
+================================  ===========  ==============
+
+The quick sign-off (``--only slack,electrical``) read the trial's worst
+setup at +1.3 ps from ``act_valid`` into ``u_sequencer.blocks_left[9]``,
+whose input budget now counts from a register of the normalizer's gated
+branch. The tile's views therefore change only with a top layout that is
+closed again on them; the trial was not kept.
+
 The top's views of run 122, rebuilt
 -----------------------------------
 
