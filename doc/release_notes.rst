@@ -8,7 +8,9 @@ Release 1.2 keeps the RTL, the testbench and the constraints' budgets of
 release 1.1 and takes out the repair cells that nothing measured called
 for, at both levels (runs/116-area-power-recovery.rst). Both levels were
 rebuilt from a clean checkout of commit 6be737d and give SIGNOFF PASS under
-the release bars (runs/release-3.rst). The release is tagged v1.2, on a
+the release bars (runs/release-3.rst); a clean checkout of commit 1d024c1,
+with the open-items row of the top's utilization, gave the same verdicts
+and figures (runs/release-4.rst). The release is tagged v1.2, on a
 commit that adds only records and documents to it. Release 1.1 stays
 buildable from commit f449830 (tagged v1.1).
 

@@ -22,8 +22,11 @@ and the port budgets' reference register is picked on wires. SLVT cells go
 back to LVT where setup allows, and the clock trees are built for power.
 Both levels were signed off under the release bars from a clean checkout of
 commit 6be737d, the tile on its run 015 and the top on run 122
-(runs/release-3.rst). The tag v1.2 stands on a commit that adds only
-records and documents to it. Release 1.1 stays
+(runs/release-3.rst), and again from a clean checkout of commit 1d024c1,
+with the open-items row of the top's utilization in place: the same
+verdicts and figures, the DEFs rebuilt byte for byte (runs/release-4.rst).
+The tag v1.2 stands on a commit that adds only records and documents to
+6be737d. Release 1.1 stays
 buildable from commit f449830 (tagged v1.1).
 
 | Target of the release | Release 1.1 | Release 1.2 | Run |
@@ -94,8 +97,8 @@ Open and not covered:
   smaller outline that a derivative could take. The miss stands in
   signoff/pending as the project's own row `top-utilization`, with its
   figure; the sign-off reads such a row as the project's and judges
-  nothing by it, and under the release bars the tile's run on the same
-  layout still gave SIGNOFF PASS with the row in place.
+  nothing by it, and under the release bars both levels' whole runs gave
+  SIGNOFF PASS with the row in place (runs/release-4.rst).
 * The hold guard at the operand ports is thin: on run 122 the layout
   session read some of them up to 11.7 ps better than the sign-off, beyond
   their 7 ps margin, and sign-off kept 5.9 ps there.
