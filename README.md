@@ -111,9 +111,11 @@ Open and not covered:
   difference is the flat timing's model of gate inputs that switch
   together, which speeds one full adder's output from 24.2 to 9.0 ps;
   with that model off, flat timing reads the sign-off's +17.5 ps
-  (runs/flat-1.rst). The block meets hold under both readings, and the
-  margin under the pessimistic one is thin. Whether the adder's inputs can
-  switch together was not checked.
+  (runs/flat-1.rst). The adder's two inputs that help make the edge are
+  bit 30 of the two squares, which fall together after a pair of values
+  both saturated at -32768, 2.3 ps apart in time: the pessimistic reading
+  describes a real case. The block meets hold under it, with a thin
+  margin.
 * The DRC deck samples windows in each run. On run 122 the release run and
   three more draws covered at least 573 of the top's 1,344 windows (43%),
   with no judged marker; the other 771 are unchecked. The tile's four
