@@ -218,4 +218,4 @@ with a 10% derate and are estimates, as is the SRAMs' share of the power.
 The sign-off's DRC deck checks a sample of windows in each run; the draws
 that were run and the windows that they covered together are recorded in
 runs/draws-1.rst, and for the layouts of release 1.2 in runs/draws-3.rst
-(every window of the tile, 573 of the top's 1,344). The SRAMs are black boxes in DRC and LVS.
+and runs/draws-4.rst (every window of the tile, 1,177 of the top's 1,344). The SRAMs are black boxes in DRC and LVS.

@@ -49,9 +49,10 @@ power at the workload (TT)                   15.49 mW         328.6 mW
 The top's utilization, counted flat, is below the own check's band of 53 to
 55% on the locked outline, and that check fails; the plan gives the spare
 area and a smaller outline for a derivative, and signoff/pending lists the
-miss as the project's own row. Four DRC draws on each layout found no
-judged marker; they covered all of the tile's windows and 573 of the top's
-1,344 (runs/draws-3.rst). The hand-off views keep their form. The top's
+miss as the project's own row. DRC draws found no judged
+marker: four on the tile covered all of its windows (runs/draws-3.rst), and
+the release run with twenty draws on the top covered 1,177 of its 1,344
+(runs/draws-4.rst). The hand-off views keep their form. The top's
 Liberty model of the release read hold at the activation inputs up to
 23 ps better than flat timing, because the views carried the layout tool's
 extraction (runs/views-6.rst). Since commit fc9281d the top's views carry

@@ -36,7 +36,8 @@ Coverage, counted by scripts/drc_windows.py from the windows' clips:
 Draws at seeds 4 and 5 of the top were started side by side and stopped
 before they ended, at the session's time limit, about 230 of their 269
 windows in; they gave no verdict and are not counted. The 771 windows
-that no counted draw reached on run 122 stay unchecked.
+that no counted draw reached on run 122 were unchecked here; the draws of
+runs/draws-4.rst reach 604 of them.
 
 The open-items row
 ------------------

@@ -117,9 +117,11 @@ Open and not covered:
   describes a real case. The block meets hold under it, with a thin
   margin.
 * The DRC deck samples windows in each run. On run 122 the release run and
-  three more draws covered at least 573 of the top's 1,344 windows (43%),
-  with no judged marker; the other 771 are unchecked. The tile's four
-  draws on run 015 covered all 64 of its windows (runs/draws-3.rst).
+  the draws at seeds 1 to 20 covered at least 1,177 of the top's 1,344
+  windows (87.6%), with no judged marker; the other 167 are unchecked, 137
+  of them over the tile array, whose tile layout was checked whole at its
+  own level (runs/draws-4.rst). The tile's four draws on run 015 covered
+  all 64 of its windows (runs/draws-3.rst).
 * Mutants that survive the top's bench. Accumulator overflow in an element
   (18, 19, 26, 27 of the draws) needs about 136,000 cycles, beyond the
   bench's time, and the tile's own bench catches it. Stale tags after a
