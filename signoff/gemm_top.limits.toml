@@ -90,5 +90,5 @@ figure = "bench_min_results_per_cycle"     # FIGURE results_per_cycle, runs at t
 min = 1.94
 
 [[goal]]
-figure = "die_area_um2"                    # outline of 319.25 x 413.64 um at 54% utilization counted flat, from RTL freeze
-max = 132060
+figure = "die_area_um2"                    # outline at 54% utilization counted flat of the release 1.2 content: 68,020 um2 of cells, taps and SRAMs over a core of about 126,000 um2, a die of about 319.25 x 404.3 um; about 1 um of height allowed for the row and tile grid
+max = 129400
