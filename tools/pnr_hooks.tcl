@@ -15,7 +15,10 @@ proc hook_constraints {} {
         # crosstalk, which neither the sign-off's electrical check nor the
         # views' pin limits ask for (RSZ-9972: 8,067 nets on run 115's
         # global routes). Its noise cures are turned off.
-        set_signoff_parts -noise_cures 0
+        # PNR_NOISE_CURES=1 keeps them, for a run that measures their cost.
+        if {![info exists ::env(PNR_NOISE_CURES)] || $::env(PNR_NOISE_CURES) ne "1"} {
+            set_signoff_parts -noise_cures 0
+        }
     }
 }
 
