@@ -141,13 +141,15 @@ VIEW_MODES = func shift
 VIEWS = $(BUILD)/views
 
 # The views' parasitics. The layout tool's extraction and the sign-off's read
-# the same layout and rules differently net by net, and the top's timing
+# the same layout and rules differently net by net (a third to 1.35 times the
+# sign-off's capacitance over the top's nets), and the top's timing
 # model written from the former missed flat timing by up to 23 ps at its
 # activation inputs (runs/views-7.rst). The top's views therefore carry an
 # extraction made as the sign-off makes it, by the open OpenROAD on the final
-# DEF. The tile's views feed the top's layout, so they keep the layout tool's
-# extraction until the top is laid out again; flat timing, which reads the
-# tile through the sign-off's extraction, checks them at the top.
+# DEF. The tile's views, which the top is laid out on, carry the same
+# extraction, so that the top's layout times the tiles as the sign-off and
+# flat timing do.
+VIEW_RC_gemm_tile = $(BUILD)/rc/views.spef
 VIEW_RC_gemm_top = $(BUILD)/rc/views.spef
 VIEW_RC = $(VIEW_RC_$(BLOCK))
 

@@ -26,3 +26,7 @@ if {$eco_hold < $setup(eco_hold_margin)} {
     read_spef $extracted
     puts "eco: hold slack after the round [worst_slack -min] ps"
 }
+
+# delay cells that their paths no longer need (flow/lib/delay_cells.tcl)
+source $flow_dir/lib/delay_cells.tcl
+remove_spare_delay_cells $extracted $build/reports/5_delay_cells.txt

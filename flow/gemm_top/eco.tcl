@@ -192,6 +192,10 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
 }
 puts "eco: $returned of [llength $candidates] SLVT cells back to LVT, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 
+# delay cells that their paths no longer need (flow/lib/delay_cells.tcl)
+source $flow_dir/lib/delay_cells.tcl
+set delay_removed [remove_spare_delay_cells $extracted $build/reports/5_delay_cells.txt]
+
 # nets left with router violations
 # Where the router leaves violations, the nets involved lose their wires and
 # are routed again around the others.
@@ -208,6 +212,7 @@ proc violating_nets {report} {
 
 set drc_report $build/reports/5_route_drc.rpt
 if {[file exists $build/reports/5_eco_drc.rpt]} { set drc_report $build/reports/5_eco_drc.rpt }
+if {$delay_removed} { set drc_report $build/reports/5_delay_cells_drc.rpt }
 for {set round 1} {$round <= 2} {incr round} {
     set names [violating_nets $drc_report]
     if {![llength $names]} { break }

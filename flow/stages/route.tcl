@@ -2,6 +2,8 @@ source [file dirname [info script]]/../lib/common.tcl
 flow_init route
 set ::clock_tree_built 1
 load_stage 4_cts
+# reports that a later step of this stage may write, from no earlier run
+foreach report {5_eco_drc.rpt 5_delay_cells_drc.rpt 5_delay_cells.txt} { file delete $build/reports/$report }
 
 # global route, judged before any detailed routing
 set_global_routing_layer_adjustment $setup(signal_layers) $setup(layer_adjustment)
