@@ -120,13 +120,20 @@ if {$mode ne "shift"} {
     # delay as the port registers, so these budgets count from the mean clock
     # arrival at the registers.
     set compute [at_mean_arrival clk]
+    # The layout session read hold at the operand inputs up to 11.7 ps
+    # better than the sign-off at FF on run 122, wider than the clocks'
+    # 7 ps margin of the layout mode, so the layout mode asks 7 ps more of
+    # them: 14 ps in all, the spread and a guard (the plan's section on
+    # repair margins).
+    set operand_hold 0
+    if {$mode eq "layout"} { set operand_hold -7 }
     set_input_delay {*}$compute -max 400 $act_inputs
-    set_input_delay {*}$compute -min 0 $act_inputs
+    set_input_delay {*}$compute -min $operand_hold $act_inputs
     set_output_delay {*}$compute -max 400 $act_outputs
     set_output_delay {*}$compute -min 0 $act_outputs
 
     set_input_delay {*}$compute -max 356 $wgt_inputs
-    set_input_delay {*}$compute -min 0 $wgt_inputs
+    set_input_delay {*}$compute -min $operand_hold $wgt_inputs
     set_output_delay {*}$compute -max 356 $wgt_outputs
     set_output_delay {*}$compute -min 0 $wgt_outputs
 

@@ -449,7 +449,12 @@ proc route_estimate {{edit {}}} {
 # chain of delay buffers beside the first buffer of each earlier branch
 # (the H-tree's root for the tiles), sized from one trial. The port budgets
 # count from the mean of the top's registers, so those at the ports stay
-# near it too.
+# near it too. Each chain is rounded down, leaving its branch up to one
+# delay buffer early: the routed round adds delay buffers ahead of early
+# branches on extracted wires but takes none out of late ones, so a branch
+# left late delays every other branch (the south gates' branch, rounded up
+# from 3.5 buffers, set the routed round's target 22.6 ps above the tiles
+# on the first layout of the present outline).
 set_propagated_clock [all_clocks]
 route_estimate
 set tile_clock_pins [lmap name [dict keys $tile_pins] { get_pins $name/clk }]
@@ -490,7 +495,7 @@ dict for {branch first} $branches {
     if {$lag < $setup(balance_tolerance)} { continue }
     route_estimate { delay_chain $first $branch 4 }
     set stage [expr {([branch_latency $branch] - $before) / 4}]
-    set count [expr {max(0, round($lag / $stage))}]
+    set count [expr {max(0, int(floor($lag / $stage)))}]
     route_estimate {
         remove_delay_chain $first $branch 4
         if {$count} { delay_chain $first $branch $count }

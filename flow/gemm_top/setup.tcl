@@ -28,7 +28,12 @@ set setup(core_margin) 2.16
 set setup(west_band) 8.64
 set setup(north_band) 8.1
 set setup(east_band) 2.7
-set setup(drain_band) 13.5
+# The gap between the SRAM row and the tile array is one channel's width:
+# it carries the bottom tiles' clock pins and their drain wires east and
+# west to the drain select, which stands in the logic between the SRAM
+# groups under the array's centre, as the epilogue's first stage. Release
+# 1.2 gave it 13.5 um, which held a few hundred cells over the whole width.
+set setup(drain_band) 4.32
 set setup(sram_channel) 12.96
 set setup(affine_keepout) 2.16
 set setup(macro_grid) 0.432
