@@ -27,3 +27,30 @@ hold-paths:
 			|| { tail -20 $(BUILD)/logs/hold_paths_$${mode}_$$corner.log; exit 1; }; \
 		tail -1 $(BUILD)/logs/hold_paths_$${mode}_$$corner.log; \
 	done
+
+# nets by kind that lose the layout tool's noise cures, read from the level's DEF
+NOISE_NETS_LEFS_gemm_top = $(or $(GEMM_TILE_VIEWS),build/gemm_tile/views)/gemm_tile.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+stage_definition = $(BUILD)/$(CELL_KINDS_STAGE).def
+
+.PHONY: noise-nets
+
+noise-nets:
+	@test -f $(stage_definition) || { echo "no $(stage_definition): build the level first"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/noise_nets.py --output $(BUILD)/reports/noise_nets.rpt $(stage_definition) $(NOISE_NETS_LEFS_$(BLOCK))
+	@cat $(BUILD)/reports/noise_nets.rpt
+
+# the layout session's hold slack against a sign-off run's, by margin group
+HOLD_SPREAD_RUN ?= build/signoff/$(BLOCK)
+HOLD_SPREAD_CORNERS ?= FF SS
+
+.PHONY: hold-spread
+hold-spread:
+	@test -f $(BUILD)/6_final.odb || { echo "no $(BUILD)/6_final.odb: build the level first"; exit 1; }
+	@for corner in $(HOLD_SPREAD_CORNERS); do \
+		HOLD_SPREAD_CORNER=$$corner HOLD_SPREAD_TABLE=$(HOLD_SPREAD_RUN)/timing/func/$$corner/sta.tsv \
+		HOLD_SPREAD_REPORT=$(BUILD)/reports/hold_spread_$$corner.rpt $(PNR_ENV) $(PNR) flow/reports/hold_spread.tcl \
+			> $(BUILD)/logs/hold_spread_$$corner.log 2>&1 || { tail -5 $(BUILD)/logs/hold_spread_$$corner.log; exit 1; }; \
+		echo "hold spread at $$corner"; cat $(BUILD)/reports/hold_spread_$$corner.rpt; \
+	done
