@@ -38,3 +38,8 @@ run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,area_um2,util
 120,gemm_top,final,13.2,0.0,0.2,,,6316.9,,37301,d00581a,routed round to 15 ps of setup without the ports' 25 ps; SLVT cells back to LVT (17.5% to 2.9%); quick sign-off setup +12.6 ps and hold +6.2 ps; tile of run 012
 121,gemm_top,final,14.0,0.0,0.1,,,6280.0,,36876,c4b478f,leaf trees at 50 ps of slew: 342 tree buffers from 547; 80.98 mW for the top and its SRAMs
 122,gemm_top,final,8.4,0.0,0.1,78,0,6219.6,52.8,36802,c4b478f,tile of run 015; quick sign-off setup +15.1 ps and hold +5.5 ps; own checks pass but the utilization band (52.8% flat against 53 to 55%)
+019,gemm_tile,final,34.6,0.0,0.1,5,0,3063.3,59.4,20388,47dc765,tile of run 015 with the delay-cell step (1 of 525 taken out) and views on the sign-off's extraction; sign-off setup +45.7 ps and hold +4.5 ps; 15.49 mW
+123,gemm_top,final,-9.2,-72.7,0.1,77,0,6245.5,54.0,36716,before 1cbebdb,first layout on 319.25 x 404.46 um; the south gates' branch rounded up to 4 delay buffers set the routed round's target 22.6 ps above the tiles; a delay cell on res_ready's port buffer missed setup at a clock gate's enable
+124,gemm_top,final,7.2,0.0,0.1,78,0,6216.4,54.0,36658,before 47dc765,balance chains rounded down; quick sign-off electrical failed: the delay-cell step took out two port buffers resized into delay cells
+125,gemm_top,final,7.2,0.0,0.1,78,0,6216.4,54.0,36661,1cbebdb,port buffers kept; 599 of 3606 delay cells taken out; quick sign-off setup +11.5 ps and hold +6.4 ps; 328.66 mW; flat setup +19.2 ps and hold +4.5 ps; the release 1.3 layout
+126,gemm_top,final,14.6,0.0,0.1,46,0,7225.4,54.8,47819,1cbebdb,run 125 with the noise cures on (PNR_NOISE_CURES=1): 9760 buffers in 8189 nets; 6743.7 um2 of standard cells; 329.61 mW; not adopted
