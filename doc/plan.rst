@@ -207,15 +207,24 @@ The top is a rectangle. The tiles fill the north, with channels of about
 4 um that carry the clock tree, hold buffers and scan. A band along the north
 edge holds the weight queues, and one along the west edge the activation
 queues, the register port and the reset synchronizers. The south band holds
-the drain select under the array and the statistics, buffer control and
-normalize beside the nine SRAMs, which stand unturned in one row, mirrored in
-pairs so that each pair's pins face a shared channel. Results leave on the
-south edge and the compute clock enters at the south-west corner. The top
+the nine SRAMs, which stand unturned in one row, since their pins are all on
+their west edges on M4. Each buffer's four SRAMs form a group, mirrored in
+pairs so that each pair's pins face a shared channel of 13.09 um that holds
+its registers. The statistics, buffer control, drain select and normalize
+stand in the logic between the groups, with the gamma and beta SRAM at its
+east end beside normalize and the result pins under its centre. Between the
+SRAM row and the array a gap of one channel's width (4.32 um) carries the
+bottom tiles' clock pins, the H-tree's branch to them and the drain wires
+east and west to the drain select. Results leave on the south edge and the
+compute clock enters at the south-west corner. The top
 routes signals on M1 to M7 and its grid on M8 and M9, with via stacks through
 M7 onto the tiles' M6 straps and M5 straps across the SRAMs' M4 rails.
 
 Top utilization is counted flat: the cell area of the 16 tiles and of the
-top, plus the SRAM area, over the top's core area, against 54%.
+top, plus the SRAM area, over the top's core area, against 54%. The core's
+height is the SRAM row (84 um), the gap, the array (303.59 um) and the
+north band (8.1 um), with the 2.16 um margins around it: a die of
+319.25 x 404.46 um.
 
 Clock tree
 ----------
@@ -225,7 +234,15 @@ north along the west band to the array's centre, and a two-level H-tree in
 the channels drives the 16 tile clock pins with equal branches, so that
 neighbouring tiles see their clock within about 20 ps. Separate branches
 drive the north, west and south regions of the top, balanced to the latency
-of the tiles' registers. The register clock has its own small tree.
+of the tiles' registers. The clock stage rounds each balance chain down, and
+the routed round adds delay buffers ahead of branches that are still early
+on extracted wires. The register clock has its own small tree.
+
+The H-tree's branch to the bottom tile row runs in the gap beside the drain
+wires, whose coupling adds about 6 fF to its channel net and 5 fF to each
+pair net. That row's registers see their clock up to 16.6 ps after row 2's
+on the mean in flat timing (run 125), against about 4 ps between the other
+rows.
 
 Insertion delay is limited to 595 ps to any flop and 350 ps inside a tile,
 skew to 100 ps across the block and 80 ps inside a tile.
@@ -254,7 +271,9 @@ Power
 
 The static IR-drop budget of 3% per rail is shared: 1.0% inside a tile, from
 its M6 supply pins, and 2.0% at the top, from the bump sites on M9 to the
-tiles' and SRAMs' pins. Each 256x128 SRAM counts 4 mW and the 64x256 3 mW.
+tiles' and SRAMs' pins. The bump pads stand in columns 38.88 um apart and
+in rows no further apart, eleven rows 38.41 um apart on the present core;
+run 125 drops 1.66% on VDD and 1.10% on VSS. Each 256x128 SRAM counts 4 mW and the 64x256 3 mW.
 
 Timing budgets
 --------------
@@ -278,34 +297,43 @@ of endpoints gets the widest spread between the layout session's slack, on
 its own extraction read back, and the sign-off's, endpoint by endpoint, and
 a guard of 2 to 3 ps. Hold binds at FF, where every group keeps less than
 at SS. The spreads were measured on run 115 (top) and run 008 (tile), with
-the layout session picking the port budgets' register on its wires:
+the layout session picking the port budgets' register on its wires, and
+again on run 122 and run 125 (``make hold-spread``, the widest among
+endpoints within 30 ps of sign-off slack on run 125):
 
-=================================== ============== ===========
-Endpoints                           Spread at FF   Hold margin
-=================================== ============== ===========
-top scan hops (QN to SI)            4.2 ps         7 ps
-top registers, other inputs         4.3 ps         7 ps
-tile pins                           4.5 ps         7 ps
-register port                       5.2 ps         7 ps
-operand and result ports            3.7 ps         7 ps
-SRAM inputs                         7.7 ps         10 ps
-scan inputs (shift mode)            12.6 ps        15 ps
-tile endpoints, in the tile         2.5 ps         5 ps
-=================================== ============== ===========
+=================================== ======= ======= ======= ===========
+Endpoints                           115     122     125     Hold margin
+=================================== ======= ======= ======= ===========
+top scan hops (QN to SI)            4.2 ps          3.5 ps  7 ps
+top registers, other inputs         4.3 ps          3.1 ps  7 ps
+tile pins                           4.5 ps          2.4 ps  7 ps
+register port                       5.2 ps          4.2 ps  7 ps
+operand inputs                      3.7 ps  11.7 ps 3.7 ps  14 ps
+result port                         3.7 ps          0.6 ps  7 ps
+SRAM inputs                         7.7 ps          6.4 ps  10 ps
+scan inputs (shift mode)            12.6 ps                 15 ps
+tile endpoints, in the tile         2.5 ps                  5 ps
+=================================== ======= ======= ======= ===========
 
-The layout modes carry these margins, so that repair aims at zero and pads
-no endpoint further: the top's clocks have 15 ps of hold uncertainty
-there (the sign-off's 8 ps and 7 ps), the SRAMs' clock pins 18 ps, the scan
-inputs an input delay of -8 ps on top, and the tile's clock 13 ps. Setup
-binds at SS, where the layout session read every endpoint within 12.6 ps of
-the sign-off (run 119), so the routed round repairs setup to 15 ps.
+The operand inputs' margin covers the 11.7 ps of run 122, whose tile views
+carried the layout tool's extraction, with a guard of 2.3 ps. The layout
+modes carry these margins, so that repair aims at zero and pads no endpoint
+further: the top's clocks have 15 ps of hold uncertainty there (the
+sign-off's 8 ps and 7 ps), the operand inputs an input delay of -7 ps on
+top, the SRAMs' clock pins 18 ps, the scan inputs an input delay of -8 ps
+on top, and the tile's clock 13 ps. Setup binds at SS, where the layout
+session read every endpoint within 12.6 ps of the sign-off (run 119), so
+the routed round repairs setup to 15 ps.
 
-On run 122 the sign-off kept at least 5.5 ps of hold in every group at FF
-(scan hops 5.9 ps, operand ports 5.9 ps, register port 5.5 ps, SRAM inputs
-9.6 ps, tile pins 12.7 ps, scan inputs 7.8 ps in the shift mode) and
-15.1 ps of setup at SS. The spread at the operand ports had widened to
-11.7 ps at some endpoints, beyond their margin, which those endpoints
-covered with slack of their own. The guard there is thin.
+After the routed round, each delay cell whose paths keep their group's
+margin at both corners without it is taken out, one at a time on the
+timing that the earlier removals left, and the level is routed and
+extracted again (1 of 525 in the tile, 599 of 3,606 at the top).
+
+On run 125 the sign-off keeps at least 6.4 ps of hold in every group at FF
+(scan hops 6.4 ps, operand ports 19.5 ps, register port 10.8 ps, other
+registers 6.4 ps, SRAM inputs 9.1 ps, tile pins 10.9 ps, result port
+11.4 ps, scan inputs 7.9 ps in the shift mode) and 11.5 ps of setup at SS.
 
 RTL freeze
 ----------
@@ -318,9 +346,9 @@ follows it.
 Sizes and results
 -----------------
 
-At ROWS_PER_TILE = 4 synthesis gives 18,838 cells a tile and 29,355 at the
-top, and the layouts hold 20,389 cells a tile (run 015) and 36,802 at the
-top (run 122), the clock trees, repair and hold cells included: 363,026
+At ROWS_PER_TILE = 4 synthesis gives 18,838 cells a tile and 29,161 at the
+top, and the layouts hold 20,388 cells a tile (run 019) and 36,661 at the
+top (run 125), the clock trees, repair and hold cells included: 362,869
 placed cells in all, against about 420,000 planned. Three rows a tile would
 give about 300,000 and 384 MACs per cycle, so the build keeps four.
 
@@ -330,18 +358,18 @@ BLOCK=LEVEL``; runs/113-repair-cost.rst gives how each kind is told apart):
 =============================================== ========= ======= ========== ========
 Kind                                            Top cells Top um2 Tile cells Tile um2
 =============================================== ========= ======= ========== ========
-clock trunk, H-tree and balance delay buffers          46    10.5          0      0.0
-clock tree buffers, tree builder                      341    67.6        206     30.5
+clock trunk, H-tree and balance delay buffers          48    10.7          0      0.0
+clock tree buffers, tree builder                      305    66.3        206     30.5
 clock gates                                            95    24.9         64     16.8
-registers (scan flops and flops off the chains)     7,776 2,834.9      3,718  1,355.2
-combinational logic, synthesized                   21,234 2,182.1     14,962  1,522.5
+registers (scan flops and flops off the chains)     7,776 2,834.7      3,718  1,355.2
+combinational logic, synthesized                   20,922 2,157.9     14,962  1,522.5
 tie cells                                           1,038    45.4          1      0.0
-hold delay cells, with resized repair buffers       3,658   306.2        525     37.5
-port buffers                                          269    21.0        708     52.2
-slew, capacitance and long-wire buffers             1,048   125.6        117     16.5
-setup repair buffers and rebuilt logic              1,297   111.6         88      8.6
-standard cells, the flow's count                   36,802 5,729.9     20,389  3,040.0
-well taps and end caps                             16,793   489.7        800     23.3
+hold delay cells, with resized repair buffers       3,009   258.3        524     37.5
+port buffers                                          530    39.4        708     52.2
+slew, capacitance and long-wire buffers             1,119   131.8        117     16.5
+setup repair buffers and rebuilt logic              1,819   165.2         88      8.6
+standard cells, the flow's count                   36,661 5,734.7     20,388  3,040.0
+well taps and end caps                             16,521   481.8        800     23.3
 =============================================== ========= ======= ========== ========
 
 Release 1.1 held 58,062 cells at the top (run 115) and 21,050 in the tile
@@ -350,22 +378,22 @@ Release 1.1 held 58,062 cells at the top (run 115) and 21,050 in the tile
 applied to every endpoint and padded beyond them, 10,182 buffers that the
 route stage placed against crosstalk on nets into and over the tiles and
 SRAMs, and 1,501 setup cells that chased a port margin twice. By the path
-that each serves in the func mode at FF (``make hold-paths``), the top's
-remaining delay cells sit on its scan hops (1,040), the operand ports
-(1,019), the SRAM inputs (922), the register port (210), the tile pins
-(183), other register inputs (52) and the result port (3). Most are needed
-for the margins of the section on repair margins. The 115 cells on paths
-into the tiles' wgt_in pins are spare, since those paths keep even 10 ps of
-hold at both corners without them: they were placed on the clock stage's
-estimates, and no step removes delay cells once placed.
+that each serves in the func mode at FF (``make hold-paths``, run 125), the
+top's delay cells sit on its scan hops (942), the operand ports (897), the
+SRAM inputs (673), the register port (157), the tile pins (81), other
+register inputs (66) and the result port (5). Every one keeps its group's
+margin only with its delay: the step after the routed round took out those
+that did not, among them the 115 that release 1.2 left on paths into the
+tiles' wgt_in pins. Of the scan hops' cells, 550 sit on paths that would
+keep hold at the sign-off's bar without them but not the 7 ps margin.
 
-Power at the workload (TT) is 328.6 mW at the top of run 122, of which
-the 16 tiles of run 015 draw 247.8 mW and the SRAMs 63.5 mW, the latter at
-their Liberty power and the 4 and 3 mW that the plan counts on top. Of the
-top's own cells the registers take 8.8 mW and the clock tree
-3.9 mW, both set by the RTL's registers and their gating; leakage is
-under 0.1 mW at TT. In a tile the registers take 7.7 of its 15.5 mW and its
-clock tree 2.1 mW.
+Power at the workload (TT) is 328.7 mW at the top of run 125, of which
+the 16 tiles of run 019 draw 247.8 mW and the SRAMs 63.5 mW, the latter at
+their Liberty power and the 4 and 3 mW that the plan counts on top. The
+top's own cells draw 17.3 mW (11.3 internal, 6.0 switching, 0.05 leakage);
+of them the registers take about 8.8 mW and the clock tree about 3.9 mW
+(run 122), both set by the RTL's registers and their gating. In a tile the
+registers take 7.7 of its 15.5 mW and its clock tree 2.1 mW.
 
 The specification gives its cell counts as estimates, and the sizes are
 judged against them here. The locked limits set the sign-off's `cells` to
@@ -374,21 +402,20 @@ judged against them here. The locked limits set the sign-off's `cells` to
 about half. That setting is a planning ceiling: the sign-off's size bar of
 1.5 times it admits 75,000 and 60,000 synthesized cells, where the
 specification's figures would give 37,500 and 30,000. The designs have
-18,838 and 29,355, within both, so no check fails under the ceiling.
+18,838 and 29,161, within both, so no check fails under the ceiling.
 
 The sign-off command passes at both levels under the release bars: the
-tile on its run 015 and the top on run 122. The measured figures, each with
+tile on its run 019 and the top on run 125. The measured figures, each with
 its run, are in the README's table of targets.
 
-The outlines that the specification's utilization gives were set from the
-signed layouts of release 1.0 and are held as goals on the die area by the
-locked limits: the tile a square die of 72.90 x 72.90 um (5,314 um2), now
-at 59.4%, and the top a die of 319.25 x 413.64 um (132,054 um2) around a
-core of 314.9 x 409.3 um, now at 52.8% as counted flat (68,024 um2 of the
-tiles' and the top's cells and taps and the SRAMs over 128,906 um2). At the
-specification's 54% the top's cells would need a core of 125,970 um2, about
-2,940 um2 less: a derivative could take about 9.3 um from the core's height
-in the south band, a die of 319.25 x 404.3 um. The top's own utilization
-check fails on that account, and signoff/pending lists the miss as the
-project's own row, ``top-utilization``. The tile has 20 um2 to spare
-above its band's 59% floor, too little for a smaller outline.
+The outlines that the specification's utilization gives are held as goals
+on the die area by the locked limits. The tile is a square die of
+72.90 x 72.90 um (5,314 um2), at 59.4%, with 20 um2 to spare above its
+band's 59% floor, too little for a smaller outline. The top's outline
+comes from the content of release 1.2 (68,020 um2 of the tiles' and the
+top's cells and taps and the SRAMs) at 54%, a core of about 126,000 um2:
+at the full width of 314.93 um that is a core height of 400.14 um on the
+row grid, and the gap between the SRAM row and the array takes what the
+other bands leave, 4.32 um. The die is 319.25 x 404.46 um (129,123 um2,
+against the goal of 129,400 um2), and run 125 fills 54.0% of its core
+counted flat (68,016 um2 over 126,015 um2).
