@@ -1,6 +1,62 @@
 Thielsen-GEMM release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the RTL, the testbenches and the constraints' budgets of
+release 1.2 and lays the top out on a die of 319.25 x 404.46 um, at the
+specification's 54% utilization counted flat (runs/125-top-outline.rst).
+Both levels were built from a clean checkout of commit 1263365 and give
+SIGNOFF PASS under the release bars, with every own check passing
+(runs/release-5.rst).
+
+* The gap between the SRAM row and the tile array is one channel wide,
+  4.32 um in place of 13.5 um; the die is 9.2 um lower and 129,123 um2.
+* The tile's hand-off views carry the sign-off's extraction, as the top's
+  do, and the top is laid out on them.
+* After each level's routed round, the delay cells whose paths keep their
+  group's hold margin at both corners without them are taken out: 1 in the
+  tile and 599 at the top, among them the 115 that release 1.2 left on
+  paths into the tiles' wgt_in pins.
+* The operand inputs are repaired to a hold margin of 14 ps, which covers
+  the 11.7 ps spread of run 122 against the sign-off; sign-off keeps
+  19.5 ps there, where it kept 5.9 ps.
+* The clock stage rounds its balance chains down, so that no branch stands
+  later than the routed round can correct.
+* The layout tool's noise cures stay off at the top: kept on, they added
+  9,760 buffers and about 1,000 um2 of cells (run 126). Crosstalk is not
+  signed off (the integration notes).
+
+Main figures
+~~~~~~~~~~~~
+
+============================================ ================ ================
+Figure                                       gemm_tile (019)  gemm_top (125)
+============================================ ================ ================
+setup slack at SS (889 ps)                   +45.7 ps         +11.5 ps
+hold slack at SS and FF                      +4.5 ps          +6.4 ps
+flat timing, setup / hold                                     +19.2 / +4.5 ps
+accumulate loop, setup SS / hold FF (flat)                    +84.1 / +41.7 ps
+insertion delay and skew at SS               203.2 / 55.1 ps  538.9 / 55.3 ps
+utilization                                  59.4%            54.0% (flat)
+die                                          72.90 x 72.90 um 319.25 x 404.46 um
+placed cells                                 20,388           36,661
+cell area                                    3,040.0 um2      5,734.7 um2
+static IR drop                               0.30% / 0.25%    1.66% / 1.10%
+power at the workload (TT)                   15.49 mW         328.7 mW
+============================================ ================ ================
+
+DRC found no judged marker: four runs on the tile covered all of its
+windows, and the release run with fourteen draws on the top covered 1,046
+of its 1,312, fewer than on release 1.2's layout; the rest are listed
+(runs/draws-5.rst). Crosstalk is not signed off, and the views were read
+back and timed against flat timing at both levels' pins
+(runs/views-8.rst). Release 1.3 is commit 1263365, and the commits after
+it add only records and documents. Release 1.2 is commit 6be737d; its outline predates the present
+die-area goal. Releases are named by their commits, and the repository
+holds no tags.
+
 Release 1.2
 -----------
 
@@ -10,9 +66,7 @@ for, at both levels (runs/116-area-power-recovery.rst). Both levels were
 rebuilt from a clean checkout of commit 6be737d and give SIGNOFF PASS under
 the release bars (runs/release-3.rst); a clean checkout of commit 1d024c1,
 with the open-items row of the top's utilization, gave the same verdicts
-and figures (runs/release-4.rst). The release is tagged v1.2, on a
-commit that adds only records and documents to it. Release 1.1 stays
-buildable from commit f449830 (tagged v1.1).
+and figures (runs/release-4.rst). Release 1.1 is commit f449830.
 
 * The route stage no longer buffers nets into or over the tiles and SRAMs
   against crosstalk, which no limit asks for: 10,182 fewer buffers at the
@@ -81,7 +135,7 @@ Release 1.0
 -----------
 
 Release 1.0 delivers the hardened block gemm_top with its 16 copies of the
-hardened tile gemm_tile, from commit 834863a (tagged v1.0). Both levels are
+hardened tile gemm_tile, from commit 834863a. Both levels are
 rebuilt from a clean checkout by ``make signoff RELEASE=1``, which gives
 SIGNOFF PASS under the release bars at both levels with the own checks
 passing (runs/release-1.rst).
