@@ -14,7 +14,8 @@ Ports
 
 All operand and result interfaces are valid/ready: a transfer happens in a
 cycle of ``clk`` in which both valid and ready are 1. Valid must not depend on
-ready. Data must be stable while valid is 1 and ready is 0.
+ready. An operand port's valid may fall without a transfer. Data must be
+stable while valid is 1 and ready is 0.
 
 =================  =====  =====  ========  ==============================================
 Port               Dir    Width  Clock     Description
@@ -44,8 +45,7 @@ scan_in            in     20     shift     scan chain inputs
 scan_out           out    20     shift     scan chain outputs
 =================  =====  =====  ========  ==============================================
 
-Every input goes straight into a register and every output comes straight
-from one.
+Every output comes straight from a register.
 
 Operation
 ---------
@@ -80,8 +80,9 @@ where P_k = A_q[r][k] x W_q[k][c] and sat32 saturates to the range
 the previous accumulator.
 
 Once the last transfer of a stream has been accepted, act_ready and
-wgt_ready stay 0 until the next start. Transfers offered before a start are
-held in a four-entry queue for each port and used by the stream.
+wgt_ready stay 0 until the next start. From a compute reset until the start
+of the first stream, each port takes up to four transfers, which that stream
+uses. A compute reset discards them.
 
 Requantization
 --------------
@@ -165,7 +166,9 @@ BLOCKS x W x R / 2 result transfers.
 
 res_valid never falls without a transfer. When res_ready is held at 0 the
 block stops taking operands once its buffers are full, and every result is
-still delivered in order once res_ready returns.
+still delivered in order once res_ready returns. Held at 0 from a stream's
+start, it takes (2 x W / 32 + 2) x K + 6 transfers on each port, or the
+whole stream where that is fewer.
 
 Throughput
 ----------
@@ -191,15 +194,15 @@ when its start is written.
 Address    Name         Access  Fields
 =========  ===========  ======  ====================================================
 0x0000     CONTROL      W       bit 0 start, bit 1 stop; reads 0
-0x0004     STATUS       R       bit 0 busy, bit 1 done, bit 2 k_refused
+0x0004     STATUS       R       bit 0 busy, bit 1 done, bit 2 k_refused; reset 0
 0x0008     K            RW      bits 17:0, reduction depth, 24 to 262,143; reset 256
 0x000C     WIDTH        RW      bits 1:0, 0: 64, 1: 128, 2: 256, 3: 512 columns; reset 3
 0x0010     SHIFT        RW      bits 4:0, requantization shift; reset 0
 0x0014     EPS          RW      bits 15:0, added to the variance as EPS x 2^-8; reset 0
 0x0018     BLOCKS       RW      bits 15:0, row blocks in a stream; reset 1
-0x0020     STEPS        R       array steps in the current or last stream
-0x0024     RESULTS      R       result transfers in the current or last stream
-0x0028     STALLS       R       cycles in the current or last stream in which the array waited
+0x0020     STEPS        R       array steps in the current or last stream; reset 0
+0x0024     RESULTS      R       result transfers in the current or last stream; reset 0
+0x0028     STALLS       R       cycles in the current or last stream in which the array waited; reset 0
 0x1000     GAMMA_BETA   RW      512 words at 0x1000 + 4c: gamma[c] in 15:0, beta[c] in 31:16
 =========  ===========  ======  ====================================================
 
@@ -225,7 +228,8 @@ STATUS.k_refused is set until the next accepted K write.
 
 STEPS counts the cycles in which the array advanced, RESULTS the result
 transfers, and STALLS the cycles of clk in which STATUS.busy is 1 and the
-array did not advance. All three stop at 2^32 - 1.
+array did not advance. A stream of P passes takes P x K + 49 steps. All
+three stop at 2^32 - 1.
 
 A GAMMA_BETA write changes one column's gamma and beta. Writes and reads of
 GAMMA_BETA during a stream complete normally, and whether results of that
@@ -244,11 +248,13 @@ The register port is a four-phase handshake in the reg_clk domain:
 4. The block drops reg_ack. The host may raise reg_req again after that.
 
 With the nominal clocks reg_ack rises at the fourth to sixth rising edge of
-reg_clk after the edge that samples reg_req (later for GAMMA_BETA, which
-waits for the gamma and beta memory), and falls at the edge after the one
-that samples reg_req low. The count moves by one edge with the phase between
-the two clocks, since the request and the acknowledge each pass a
-synchronizer. A new request must not be raised while reg_ack is still 1.
+reg_clk after the edge that samples reg_req (the fifth to seventh for
+GAMMA_BETA, which waits for the gamma and beta memory), and falls at the
+edge after the one that samples reg_req low. The count moves by one edge with
+the phase between the two clocks, since the request and the acknowledge each
+pass a synchronizer. A new request must not be raised while reg_ack is still 1.
+Either clock may run below its nominal frequency, provided clk is at least as
+fast as reg_clk; the cycle counts above hold at the nominal clocks.
 
 Resets
 ------
@@ -306,5 +312,5 @@ reg_rst_n, while reg_ack is 1                   The access was performed. The ho
                                                 fall with the reset.
 ==============================================  ===============================================
 
-After a register-domain reset the host may raise its next request in the
-first cycle after the reset ends.
+reg_req must be 0 while reg_rst_n is low, and after a register-domain reset
+the host may raise its next request in the first cycle after the reset ends.
