@@ -166,9 +166,9 @@ BLOCKS x W x R / 2 result transfers.
 
 res_valid never falls without a transfer. When res_ready is held at 0 the
 block stops taking operands once its buffers are full, and every result is
-still delivered in order once res_ready returns. Held at 0 from a stream's
-start, it takes (2 x W / 32 + 2) x K + 6 transfers on each port, or the
-whole stream where that is fewer.
+still delivered in order once res_ready returns. With res_ready held at 0
+from a stream's start, the block takes (2 x W / 32 + 2) x K + 6 transfers on
+each port, or the whole stream where that is fewer.
 
 Throughput
 ----------
